@@ -106,8 +106,9 @@ block's search needs have been taken (columns up to ``16*bx + 43`` of its row,
 or the whole row), at least 240 cycles after the last word of the previous
 tile, with fewer than three vectors owed and ``mv_ready`` high. The same rules
 apply whether the core or the edge stage owns the streams. A controller that
-sends both streams at full rate sees one block every 240 cycles within a block
-row, and gaps of about 400 cycles at row starts.
+sends both streams at full rate sees one block every 240 cycles, across row
+starts too, because the next row's first columns arrive while the last three
+blocks of a row are searched.
 
 Registers
 ---------
