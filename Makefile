@@ -1,0 +1,48 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: all model cases check-cases ci ci-function ci-flow ci-early signoff signoff-core signoff-top lint
+
+all: unadilla_me-place
+
+include tb/bench.mk
+include flow/flow.mk
+
+# reference model and cycle model
+model:
+	$(PYTHON) model/schedule.py
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module unadilla_me \
+	  $$(grep -o 'rtl/[A-Za-z0-9_]*\.sv' design.json) \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+# continuous integration: lock, design and bench with mutants, the partition
+# through global placement, early sign-off of both levels, floorplan checks
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/unadilla_me.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+
+ci-flow: flow-ci
+
+ci-early: me_core-global unadilla_me-synth
+	$(SIGNOFF) run signoff/me_core.toml --early build/flow/me_core/4_1_global.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early-me_core
+	$(SIGNOFF) run signoff/unadilla_me.toml --early build/flow/unadilla_me/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci-early-unadilla_me
+
+# full sign-off of both levels, partition first
+signoff: signoff-core signoff-top
+
+signoff-core:
+	$(SIGNOFF) run signoff/me_core.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-core
+	$(SIGNOFF) run signoff/unadilla_me.toml -j $(SIGNOFF_CORES)

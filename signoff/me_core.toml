@@ -1,0 +1,24 @@
+include = "signoff/me_core.limits.toml"
+design = "designs/me_core.json"
+
+[files]
+synth = "build/flow/me_core/1_synth.v"
+odb = "build/flow/me_core/6_final.odb"
+gds = "build/flow/me_core/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/me_core.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/me_core.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,0 +1,35 @@
+include = "signoff/unadilla_me.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/unadilla_me/1_synth.v"
+odb = "build/flow/unadilla_me/6_final.odb"
+gds = "build/flow/unadilla_me/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/unadilla_me.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/unadilla_me.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "me_core"
+lef = "build/flow/me_core/me_core.lef"
+gds = "build/flow/me_core/6_final.gds"
+lib = { slow = "build/flow/me_core/me_core_slow.lib", fast = "build/flow/me_core/me_core_fast.lib", typical = "build/flow/me_core/me_core_typ.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["vdd_me_good"]
+reason = "the load switch's power-good pin is asynchronous to clk"
