@@ -114,7 +114,10 @@ Registers
 ---------
 
 Registers sit in the ``pclk`` domain at 32-bit aligned addresses. ``pready``
-is high whenever ``presetn`` is released, so transfers take no wait states.
+is low while ``presetn`` is asserted and for the first three ``pclk`` cycles
+after its release, while the release passes the reset synchronizer. A
+transfer in that time gets wait states and is then served. At all other times
+``pready`` is high, so transfers take no wait states.
 ``pslverr`` is raised for an address outside the map, a write to a read-only
 register, or a frame size out of range (the register then keeps its value).
 
@@ -219,7 +222,7 @@ event               effect
                     fresh copy of the configuration, and if ``power_request`` is set the
                     sequencer wakes the core again once ``vdd_me_good`` has been seen low.
 ``presetn`` alone   The APB registers take their reset values and ``pready`` is low until
-                    release. The ``clk`` side then takes the reset configuration, and
+                    three cycles after release. The ``clk`` side then takes the reset configuration, and
                     because ``power_request`` is now 0 a running core finishes its frame
                     and goes to SLEEP and OFF. Traffic on the streams goes on.
 ==================  ===========================================================================

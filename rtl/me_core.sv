@@ -278,7 +278,8 @@ module me_core #(
     .b_rdata      (bist_b_rdata)
   );
 
-  assign busy = intake_busy | search_busy | bist_busy;
+  // a vector still owed covers the frame strobe too, which comes 400 cycles before the last vector
+  assign busy = intake_busy | search_busy | bist_busy | (vectors_owed != 2'd0);
 
   // full-resolution rings: port A reads, port B writes
   logic [3:0][31:0] full_b_rdata;

@@ -35,7 +35,11 @@ module me_sequencer (
   logic       fault;
   logic       to_off;
 
-  me_sync u_good_sync (
+  // resets to high, so that only a low level sampled after the reset counts as seen
+  me_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_good_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (vdd_me_good),

@@ -1,0 +1,1261 @@
+`timescale 1ps / 1ps
+
+module unadilla_me_tb;
+
+  localparam int VECTOR_LATENCY = 700;
+  localparam int STATUS_LATENCY = 300;
+  localparam int TILE_SPACING = 240;
+  localparam int TILE_WORDS = 144;
+  localparam int COLUMN_WORDS = 14;
+  localparam int VECTORS_OWED_MAX = 3;
+  localparam int FRAMES_MAX = 16;
+  localparam int WORDS_MAX = 1 << 18;
+  localparam int ERROR_LIMIT = 20;
+  localparam int CONFIG_SETTLE_CYCLES = 64;
+  localparam int POWER_WAIT_CYCLES = 20000;
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
+  localparam logic [11:0] ADDRESS_FRAME_SIZE = 12'h008;
+  localparam logic [11:0] ADDRESS_THRESHOLD = 12'h00C;
+  localparam logic [11:0] ADDRESS_FLASH = 12'h010;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h014;
+  localparam logic [11:0] ADDRESS_BIST_FAIL = 12'h018;
+  localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h01C;
+  localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h020;
+  localparam logic [11:0] ADDRESS_FRAME_COUNT = 12'h024;
+
+  localparam logic [31:0] ID_VALUE = 32'h554D_4501;
+  localparam logic [31:0] FRAME_SIZE_RESET = 32'h0000_4478;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0004;
+  localparam logic [31:0] FLASH_RESET = 32'h0000_0410;
+
+  localparam logic [1:0] POWER_OFF = 2'd0;
+  localparam logic [1:0] POWER_WAKE = 2'd1;
+  localparam logic [1:0] POWER_ON = 2'd2;
+  localparam logic [1:0] POWER_SLEEP = 2'd3;
+
+  // pins
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic ref_valid = 1'b0;
+  logic ref_ready;
+  logic [31:0] ref_data = '0;
+  logic ref_sof = 1'b0;
+  logic tile_valid = 1'b0;
+  logic tile_ready;
+  logic [31:0] tile_data = '0;
+  logic tile_sof = 1'b0;
+  logic mv_valid;
+  logic mv_ready = 1'b1;
+  logic [31:0] mv_data;
+  logic stat_frame_done;
+  logic stat_flash;
+  logic stat_ref_hold;
+  logic stat_active;
+  logic [11:0] paddr = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic irq;
+  logic vdd_me_req;
+  logic vdd_me_good;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [9:0] scan_in = '0;
+  logic [9:0] scan_out;
+
+  unadilla_me dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .ref_valid(ref_valid),
+    .ref_ready(ref_ready),
+    .ref_data(ref_data),
+    .ref_sof(ref_sof),
+    .tile_valid(tile_valid),
+    .tile_ready(tile_ready),
+    .tile_data(tile_data),
+    .tile_sof(tile_sof),
+    .mv_valid(mv_valid),
+    .mv_ready(mv_ready),
+    .mv_data(mv_data),
+    .stat_frame_done(stat_frame_done),
+    .stat_flash(stat_flash),
+    .stat_ref_hold(stat_ref_hold),
+    .stat_active(stat_active),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .irq(irq),
+    .vdd_me_req(vdd_me_req),
+    .vdd_me_good(vdd_me_good),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  load_switch switch_model (
+    .clk(clk),
+    .request(vdd_me_req),
+    .good(vdd_me_good)
+  );
+
+  // clocks
+  // delays are whole picoseconds, because verilator rounds a real delay to the time unit
+  real clk_period_ns = 8.333;
+  int clk_high_ps;
+  int clk_low_ps;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      $display("NOTE no +period_ns given, clk period %0.3f ns", clk_period_ns);
+    end
+    clk_high_ps = int'(clk_period_ns * 1000.0) / 2;
+    clk_low_ps = int'(clk_period_ns * 1000.0) - clk_high_ps;
+    forever begin
+      #(clk_low_ps) clk = 1'b1;
+      #(clk_high_ps) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3700;
+    forever #10000 pclk = ~pclk;
+  end
+
+  // case
+  string test_name = "";
+  string case_folder;
+  int frame_count = 0;
+  int frame_wide [FRAMES_MAX];
+  int frame_high [FRAMES_MAX];
+  logic [31:0] frame_threshold [FRAMES_MAX];
+  logic [31:0] frame_flash [FRAMES_MAX];
+  logic frame_core [FRAMES_MAX];
+  logic frame_restart [FRAMES_MAX];
+  int frame_ref_offset [FRAMES_MAX];
+  int frame_tile_offset [FRAMES_MAX];
+  int frame_mv_offset [FRAMES_MAX];
+  logic [1:0] frame_status [FRAMES_MAX];
+
+  // bit 32 marks a word that the file did not fill
+  logic [32:0] frames_memory [WORDS_MAX];
+  logic [32:0] ref_memory [WORDS_MAX];
+  logic [32:0] tile_memory [WORDS_MAX];
+  logic [32:0] mv_memory [WORDS_MAX];
+  logic [32:0] status_memory [WORDS_MAX];
+
+  // run options
+  int unsigned gap_one_in = 8;
+  logic stall_run = 1'b0;
+  logic stall_window = 1'b0;
+  logic latency_checked = 1'b1;
+  logic latency_figures = 1'b1;
+  logic block_figure = 1'b0;
+  logic frame_count_checked = 1'b1;
+  logic bist_expected = 1'b0;
+  int expected_rises = 1;
+  int expected_falls = 0;
+  int cut_frame_expected = -1;
+  longint watchdog_cycles = 0;
+  string scenario_step = "loading the case";
+  logic case_loaded = 1'b0;
+
+  // monitor state
+  typedef struct {
+    int frame;
+    int block;
+    longint cycle;
+    longint stalls;
+  } owed_vector_t;
+
+  typedef struct {
+    int frame;
+    longint cycle;
+  } owed_strobe_t;
+
+  longint cycle = 0;
+  longint stall_count = 0;
+  longint stream_transfers = 0;
+  owed_vector_t owed_vectors [$];
+  owed_strobe_t owed_strobes [$];
+  logic frame_released [FRAMES_MAX];
+  logic frame_started [FRAMES_MAX];
+  logic frame_cut [FRAMES_MAX];
+  logic strobe_seen [FRAMES_MAX];
+  logic ref_rule_reported [FRAMES_MAX];
+  int tiles_taken [FRAMES_MAX];
+  int tile_words_taken [FRAMES_MAX];
+  int vectors_taken [FRAMES_MAX];
+  int tile_total = 0;
+  int vector_total = 0;
+  int strobe_total = 0;
+  logic flash_since_apb_reset = 1'b0;
+  logic last_tile_known = 1'b0;
+  longint last_tile_cycle = 0;
+  longint latency_min = 0;
+  longint latency_max = 0;
+  int latency_samples = 0;
+  longint block_interval_max = 0;
+  owed_vector_t block_interval_worst;
+  int block_interval_samples = 0;
+  int block_interval_slow = 0;
+  logic previous_vector_known = 1'b0;
+  owed_vector_t previous_vector;
+  longint previous_vector_cycle = 0;
+  logic mv_hold_pending = 1'b0;
+  logic [31:0] mv_hold_data = '0;
+  logic clk_reset_seen = 1'b0;
+  logic clk_reset_reported = 1'b0;
+  logic apb_reset_reported = 1'b0;
+  logic request_previous = 1'b0;
+  logic good_seen_low = 1'b1;
+  int request_rises = 0;
+  int request_falls = 0;
+
+  // driver state
+  int ref_tag_frame = 0;
+  int ref_tag_index = 0;
+  int tile_tag_frame = 0;
+  int tile_tag_index = 0;
+  logic ref_driver_done = 1'b0;
+  logic tile_driver_done = 1'b0;
+  logic gaps_held = 1'b0;
+  int unsigned ref_seed = 32'h1234_5679;
+  int unsigned tile_seed = 32'h0BAD_F00D;
+  int unsigned stall_seed = 32'h2468_ACE1;
+
+  // register shadow
+  logic [31:0] written_size = FRAME_SIZE_RESET;
+  logic [31:0] written_threshold = THRESHOLD_RESET;
+  logic [31:0] written_flash = FLASH_RESET;
+  int observed_power = 0;
+  string power_trace = "OFF";
+
+  int error_count = 0;
+  logic finishing = 1'b0;
+
+  function automatic void finish_run();
+    if (finishing) return;
+    finishing = 1'b1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d errors in run %s", error_count, test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL error limit reached");
+      finish_run();
+    end
+  endfunction
+
+  function automatic int unsigned scramble(int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int blocks(int f);
+    return frame_wide[f] * frame_high[f];
+  endfunction
+
+  function automatic int ref_words(int f);
+    return COLUMN_WORDS * 16 * blocks(f);
+  endfunction
+
+  function automatic logic [31:0] expected_vector(int f, int b);
+    if (frame_core[f]) begin
+      return mv_memory[frame_mv_offset[f] + b][31:0];
+    end
+    return 32'h2000_0000 | ((b == blocks(f) - 1) ? 32'h4000_0000 : 32'h0);
+  endfunction
+
+  function automatic string power_name(logic [1:0] state);
+    case (state)
+      POWER_OFF: return "OFF";
+      POWER_WAKE: return "WAKE";
+      POWER_ON: return "ON";
+      default: return "SLEEP";
+    endcase
+  endfunction
+
+  // case files
+  task automatic load_words(input string name, ref logic [32:0] memory [WORDS_MAX], output int count);
+    string path;
+    int descriptor;
+    path = {case_folder, "/", name};
+    count = 0;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      fail($sformatf("case file %s is missing", path));
+      return;
+    end
+    $fclose(descriptor);
+    for (int i = 0; i < WORDS_MAX; i++) begin
+      memory[i] = {1'b1, 32'h0};
+    end
+    $readmemh(path, memory);
+    count = WORDS_MAX;
+    for (int i = 0; i < WORDS_MAX; i++) begin
+      if (memory[i][32]) begin
+        count = i;
+        break;
+      end
+    end
+  endtask
+
+  task automatic load_case();
+    int frames_words;
+    int ref_count;
+    int tile_count;
+    int mv_count;
+    int status_count;
+    int ref_sum;
+    int tile_sum;
+    int mv_sum;
+    int base;
+
+    case_folder = {"tests/cases/", test_name};
+    load_words("frames.hex", frames_memory, frames_words);
+    load_words("ref.hex", ref_memory, ref_count);
+    load_words("tile.hex", tile_memory, tile_count);
+    load_words("mv.hex", mv_memory, mv_count);
+    load_words("status.hex", status_memory, status_count);
+    if (error_count != 0) return;
+
+    frame_count = int'(frames_memory[0][31:0]);
+    if (frame_count < 1 || frame_count > FRAMES_MAX || frames_words != 1 + 8 * frame_count) begin
+      fail($sformatf("frames.hex holds %0d words for %0d frames", frames_words, frame_count));
+      return;
+    end
+
+    ref_sum = 0;
+    tile_sum = 0;
+    mv_sum = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      base = 1 + 8 * f;
+      frame_wide[f] = int'(frames_memory[base][31:0]);
+      frame_high[f] = int'(frames_memory[base + 1][31:0]);
+      frame_threshold[f] = frames_memory[base + 2][31:0];
+      frame_flash[f] = frames_memory[base + 3][31:0];
+      frame_core[f] = frames_memory[base + 4][0];
+      frame_restart[f] = frames_memory[base + 4][1];
+      frame_ref_offset[f] = int'(frames_memory[base + 5][31:0]);
+      frame_tile_offset[f] = int'(frames_memory[base + 6][31:0]);
+      frame_mv_offset[f] = int'(frames_memory[base + 7][31:0]);
+      frame_status[f] = status_memory[f][1:0];
+      if (frame_wide[f] < 2 || frame_wide[f] > 120 || frame_high[f] < 2 || frame_high[f] > 68) begin
+        fail($sformatf("frame %0d size %0dx%0d is outside the specification's range", f, frame_wide[f], frame_high[f]));
+      end
+      if (frame_ref_offset[f] != ref_sum || frame_tile_offset[f] != tile_sum || frame_mv_offset[f] != mv_sum) begin
+        fail($sformatf("frame %0d offsets %0d %0d %0d, expected %0d %0d %0d", f,
+                       frame_ref_offset[f], frame_tile_offset[f], frame_mv_offset[f], ref_sum, tile_sum, mv_sum));
+      end
+      if (!frame_core[f] && frame_status[f] != 2'b00) begin
+        fail($sformatf("frame %0d belongs to the edge stage but status.hex expects flash bits %b", f, frame_status[f]));
+      end
+      ref_sum += ref_words(f);
+      tile_sum += TILE_WORDS * blocks(f);
+      mv_sum += blocks(f);
+    end
+    if (ref_count != ref_sum || tile_count != tile_sum || mv_count != mv_sum || status_count != frame_count) begin
+      fail($sformatf("case word counts ref %0d tile %0d mv %0d status %0d, expected %0d %0d %0d %0d",
+                     ref_count, tile_count, mv_count, status_count, ref_sum, tile_sum, mv_sum, frame_count));
+    end
+  endtask
+
+  // run plan
+  task automatic configure_run();
+    string owners;
+    string expected_owners;
+
+    case (test_name)
+      "workload": begin
+        gap_one_in = 0;
+        block_figure = 1'b1;
+        expected_owners = "cR c c";
+      end
+      "reset_clk": begin
+        frame_count_checked = 1'b0;
+        expected_rises = 2;
+        expected_falls = 1;
+        cut_frame_expected = 1;
+        expected_owners = "cR c cR c";
+      end
+      "reset_apb": begin
+        frame_count_checked = 1'b0;
+        expected_rises = 2;
+        expected_falls = 1;
+        expected_owners = "cR c e cR";
+      end
+      "backpressure": begin
+        stall_run = 1'b1;
+        latency_checked = 1'b0;
+        latency_figures = 1'b0;
+        expected_owners = "cR c c";
+      end
+      "geometry_small": expected_owners = "cR c c cR c";
+      "geometry_wide": begin
+        gap_one_in = 32;
+        expected_owners = "cR c";
+      end
+      "geometry_tall": expected_owners = "cR";
+      "flash": expected_owners = "cR c c c c c c c";
+      "power": begin
+        latency_figures = 1'b0;
+        expected_rises = 2;
+        expected_falls = 1;
+        expected_owners = "e cR c e cR";
+      end
+      "bist": begin
+        bist_expected = 1'b1;
+        expected_owners = "cR cR c";
+      end
+      "candidates_far": expected_owners = "cR c c";
+      "edges": begin
+        gap_one_in = 0;
+        expected_owners = "cR c c";
+      end
+      default: begin
+        fail($sformatf("unknown run '%s'", test_name));
+        return;
+      end
+    endcase
+
+    owners = "";
+    for (int f = 0; f < frame_count; f++) begin
+      owners = {owners, (f == 0) ? "" : " ", frame_core[f] ? "c" : "e", frame_restart[f] ? "R" : ""};
+    end
+    if (owners != expected_owners) begin
+      fail($sformatf("case frames '%s' differ from the run's plan '%s'", owners, expected_owners));
+    end
+
+    watchdog_cycles = 40000;
+    for (int f = 0; f < frame_count; f++) begin
+      watchdog_cycles += 3 * (blocks(f) * TILE_SPACING + frame_high[f] * 600 + ref_words(f)) + 4000;
+    end
+    if (bist_expected) begin
+      watchdog_cycles += 400000;
+    end
+  endtask
+
+  // stream monitor
+  task automatic drop_owed_work();
+    for (int f = 0; f < frame_count; f++) begin
+      if (frame_started[f] && (!strobe_seen[f] || vectors_taken[f] < blocks(f))) begin
+        frame_cut[f] = 1'b1;
+      end
+    end
+    owed_vectors.delete();
+    owed_strobes.delete();
+    last_tile_known = 1'b0;
+    previous_vector_known = 1'b0;
+    mv_hold_pending = 1'b0;
+  endtask
+
+  task automatic check_reset_outputs();
+    if (clk_reset_reported) return;
+    if (ref_ready || tile_ready || mv_valid || stat_frame_done || stat_flash || stat_ref_hold || stat_active || vdd_me_req) begin
+      fail($sformatf("output high during rst_n: ref_ready %b tile_ready %b mv_valid %b stat_frame_done %b stat_flash %b stat_ref_hold %b stat_active %b vdd_me_req %b",
+                     ref_ready, tile_ready, mv_valid, stat_frame_done, stat_flash, stat_ref_hold, stat_active, vdd_me_req));
+      clk_reset_reported = 1'b1;
+    end
+  endtask
+
+  task automatic take_vector();
+    owed_vector_t entry;
+    logic [31:0] expected;
+    longint latency;
+
+    if (owed_vectors.size() == 0) begin
+      fail($sformatf("vector %08h sent with no tile owed", mv_data));
+      return;
+    end
+    entry = owed_vectors.pop_front();
+    expected = expected_vector(entry.frame, entry.block);
+    if (mv_data !== expected) begin
+      fail($sformatf("frame %0d block %0d vector %08h, expected %08h", entry.frame, entry.block, mv_data, expected));
+    end
+    vectors_taken[entry.frame]++;
+    vector_total++;
+
+    latency = cycle - entry.cycle;
+    if (latency_checked && entry.stalls == stall_count) begin
+      if (latency != VECTOR_LATENCY) begin
+        fail($sformatf("frame %0d block %0d vector %0d cycles after its tile, expected %0d",
+                       entry.frame, entry.block, latency, VECTOR_LATENCY));
+      end
+      if (latency_samples == 0 || latency < latency_min) latency_min = latency;
+      if (latency_samples == 0 || latency > latency_max) latency_max = latency;
+      latency_samples++;
+    end
+
+    if (previous_vector_known && previous_vector.frame == entry.frame && previous_vector.block + 1 == entry.block &&
+        previous_vector.block / frame_wide[entry.frame] == entry.block / frame_wide[entry.frame]) begin
+      if (cycle - previous_vector_cycle > TILE_SPACING) block_interval_slow++;
+      if (block_interval_samples == 0 || cycle - previous_vector_cycle > block_interval_max) begin
+        block_interval_max = cycle - previous_vector_cycle;
+        block_interval_worst = entry;
+      end
+      block_interval_samples++;
+    end
+    previous_vector_known = 1'b1;
+    previous_vector = entry;
+    previous_vector_cycle = cycle;
+  endtask
+
+  task automatic take_strobe();
+    owed_strobe_t entry;
+    logic [1:0] expected;
+
+    if (owed_strobes.size() == 0) begin
+      fail("stat_frame_done with no frame owed");
+      return;
+    end
+    entry = owed_strobes.pop_front();
+    if (cycle - entry.cycle != STATUS_LATENCY) begin
+      fail($sformatf("frame %0d stat_frame_done %0d cycles after its last tile word, expected %0d",
+                     entry.frame, cycle - entry.cycle, STATUS_LATENCY));
+    end
+    expected = frame_core[entry.frame] ? frame_status[entry.frame] : 2'b00;
+    if ({stat_ref_hold, stat_flash} !== expected) begin
+      fail($sformatf("frame %0d stat_flash %b stat_ref_hold %b, expected %b %b",
+                     entry.frame, stat_flash, stat_ref_hold, expected[0], expected[1]));
+    end
+    if (stat_flash) flash_since_apb_reset = 1'b1;
+    strobe_seen[entry.frame] = 1'b1;
+    strobe_total++;
+  endtask
+
+  task automatic take_tile_word();
+    int f;
+    int b;
+    owed_vector_t entry;
+    owed_strobe_t strobe_entry;
+
+    f = tile_tag_frame;
+    stream_transfers++;
+    if (frame_cut[f]) return;
+    frame_started[f] = 1'b1;
+    tile_words_taken[f]++;
+    if (tile_tag_index % TILE_WORDS != TILE_WORDS - 1) return;
+
+    b = tile_tag_index / TILE_WORDS;
+    if (last_tile_known && cycle - last_tile_cycle < TILE_SPACING) begin
+      fail($sformatf("frame %0d block %0d last tile word %0d cycles after the previous one, at least %0d expected",
+                     f, b, cycle - last_tile_cycle, TILE_SPACING));
+    end
+    last_tile_known = 1'b1;
+    last_tile_cycle = cycle;
+    if (owed_vectors.size() >= VECTORS_OWED_MAX) begin
+      fail($sformatf("frame %0d block %0d last tile word taken with %0d vectors owed", f, b, owed_vectors.size()));
+    end
+    // from the fourth block on, both readings of stat_active (owner of the tile stream, source of the vectors) agree
+    if (b >= 3 && stat_active !== frame_core[f]) begin
+      fail($sformatf("frame %0d block %0d stat_active %b, the case expects %b", f, b, stat_active, frame_core[f]));
+    end
+
+    entry.frame = f;
+    entry.block = b;
+    entry.cycle = cycle;
+    entry.stalls = stall_count;
+    owed_vectors.push_back(entry);
+    tiles_taken[f]++;
+    tile_total++;
+    if (b == blocks(f) - 1) begin
+      strobe_entry.frame = f;
+      strobe_entry.cycle = cycle;
+      owed_strobes.push_back(strobe_entry);
+    end
+  endtask
+
+  task automatic take_ref_word();
+    int f;
+
+    f = ref_tag_frame;
+    stream_transfers++;
+    if (frame_cut[f]) return;
+    frame_started[f] = 1'b1;
+    if (f > 0 && !frame_cut[f - 1] && !strobe_seen[f - 1] && !ref_rule_reported[f]) begin
+      fail($sformatf("reference word %0d of frame %0d taken before the stat_frame_done of frame %0d", ref_tag_index, f, f - 1));
+      ref_rule_reported[f] = 1'b1;
+    end
+  endtask
+
+  task automatic check_power_pins();
+    if (vdd_me_req && !request_previous) begin
+      if (!good_seen_low) begin
+        fail("vdd_me_req rose (OFF to WAKE) before vdd_me_good was seen low after its last fall");
+      end
+      request_rises++;
+    end
+    if (!vdd_me_req && request_previous) begin
+      request_falls++;
+      good_seen_low = 1'b0;
+    end
+    if (!vdd_me_good) good_seen_low = 1'b1;
+    request_previous = vdd_me_req;
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      if (!clk_reset_seen) drop_owed_work();
+      clk_reset_seen = 1'b1;
+      check_reset_outputs();
+    end
+    else begin
+      clk_reset_seen = 1'b0;
+      clk_reset_reported = 1'b0;
+      if (mv_hold_pending && (!mv_valid || mv_data !== mv_hold_data)) begin
+        fail($sformatf("mv_valid %b mv_data %08h changed before its transfer of %08h", mv_valid, mv_data, mv_hold_data));
+      end
+      if (mv_valid && mv_ready) take_vector();
+      if (stat_frame_done) take_strobe();
+      if (tile_valid && tile_ready) take_tile_word();
+      if (ref_valid && ref_ready) take_ref_word();
+      mv_hold_pending = mv_valid && !mv_ready;
+      mv_hold_data = mv_data;
+    end
+    check_power_pins();
+    if (!mv_ready) stall_count++;
+    if (case_loaded && watchdog_cycles != 0 && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles while %s; %0d vectors and %0d strobes owed, tile driver at frame %0d word %0d, reference driver at frame %0d word %0d",
+                     test_name, watchdog_cycles, scenario_step, owed_vectors.size(), owed_strobes.size(),
+                     tile_tag_frame, tile_tag_index, ref_tag_frame, ref_tag_index));
+      finish_run();
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn && pready && !apb_reset_reported) begin
+      fail("pready high during presetn");
+      apb_reset_reported = 1'b1;
+    end
+    if (presetn) apb_reset_reported = 1'b0;
+  end
+
+  // stream drivers
+  // inputs change on the falling edge with blocking assignments, because verilator does not
+  // re-evaluate combinational logic after non-blocking writes from suspended bench processes
+  task automatic drive_reference_stream();
+    for (int f = 0; f < frame_count; f++) begin
+      if (!frame_released[f]) begin
+        @(negedge clk);
+        ref_valid = 1'b0;
+        ref_sof = 1'b0;
+        while (!frame_released[f]) @(negedge clk);
+      end
+      for (int j = 0; j < ref_words(f); j++) begin
+        @(negedge clk);
+        ref_seed = scramble(ref_seed);
+        if (gap_one_in != 0 && !gaps_held && ref_seed % gap_one_in == 0) begin
+          ref_valid = 1'b0;
+          ref_seed = scramble(ref_seed);
+          repeat (1 + ref_seed % 3) @(negedge clk);
+        end
+        ref_valid = 1'b1;
+        ref_data = ref_memory[frame_ref_offset[f] + j][31:0];
+        ref_sof = (j == 0);
+        ref_tag_frame = f;
+        ref_tag_index = j;
+        @(posedge clk);
+        while (!ref_ready) @(posedge clk);
+      end
+    end
+    @(negedge clk);
+    ref_valid = 1'b0;
+    ref_sof = 1'b0;
+    ref_driver_done = 1'b1;
+  endtask
+
+  task automatic drive_tile_stream();
+    for (int f = 0; f < frame_count; f++) begin
+      if (!frame_released[f]) begin
+        @(negedge clk);
+        tile_valid = 1'b0;
+        tile_sof = 1'b0;
+        while (!frame_released[f]) @(negedge clk);
+      end
+      for (int j = 0; j < TILE_WORDS * blocks(f); j++) begin
+        @(negedge clk);
+        tile_seed = scramble(tile_seed);
+        if (gap_one_in != 0 && !gaps_held && tile_seed % gap_one_in == 0) begin
+          tile_valid = 1'b0;
+          tile_seed = scramble(tile_seed);
+          repeat (1 + tile_seed % 3) @(negedge clk);
+        end
+        tile_valid = 1'b1;
+        tile_data = tile_memory[frame_tile_offset[f] + j][31:0];
+        tile_sof = (j == 0);
+        tile_tag_frame = f;
+        tile_tag_index = j;
+        @(posedge clk);
+        while (!tile_ready) @(posedge clk);
+      end
+    end
+    @(negedge clk);
+    tile_valid = 1'b0;
+    tile_sof = 1'b0;
+    tile_driver_done = 1'b1;
+  endtask
+
+  task automatic drive_vector_ready();
+    forever begin
+      @(negedge clk);
+      stall_seed = scramble(stall_seed);
+      if ((stall_run || stall_window) && stall_seed % 48 == 0) begin
+        mv_ready = 1'b0;
+        stall_seed = scramble(stall_seed);
+        repeat (1 + stall_seed % 40) @(negedge clk);
+      end
+      mv_ready = 1'b1;
+    end
+  endtask
+
+  // apb
+  // pclk cycles since presetn was released
+  int pclk_since_release = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      pclk_since_release <= 0;
+    end else if (pclk_since_release < 1000) begin
+      pclk_since_release <= pclk_since_release + 1;
+    end
+  end
+
+  // the setup phase is driven at once, so the caller stands on a falling pclk edge
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error);
+    int waits;
+    int late_waits;
+
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(negedge pclk);
+    penable = 1'b1;
+    @(posedge pclk);
+    waits = 0;
+    late_waits = 0;
+    while (!pready && waits < 16) begin
+      waits++;
+      if (pclk_since_release > 4) late_waits++;
+      @(posedge pclk);
+    end
+    // wait states are allowed only while the release of presetn passes the reset synchronizer
+    if (late_waits != 0 || !pready) begin
+      fail($sformatf("apb %s at 0x%03h saw %0d wait states", write ? "write" : "read", address, waits));
+    end
+    read_data = prdata;
+    error = pslverr;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+
+    @(negedge pclk);
+    apb_transfer(1'b1, address, data, unused, error);
+    if (error) fail($sformatf("pslverr on the write of %08h to 0x%03h", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+
+    @(negedge pclk);
+    apb_transfer(1'b0, address, 32'h0, data, error);
+    if (error) fail($sformatf("pslverr on the read of 0x%03h", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string label);
+    logic [31:0] data;
+
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s reads %08h, expected %08h under mask %08h", label, data, expected, mask));
+    end
+  endtask
+
+  task automatic apb_expect_error(input logic write, input logic [11:0] address, input logic [31:0] data, input string label);
+    logic [31:0] unused;
+    logic error;
+
+    @(negedge pclk);
+    apb_transfer(write, address, data, unused, error);
+    if (!error) fail($sformatf("no pslverr on %s", label));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    logic [1:0] state;
+    int step;
+
+    apb_read(ADDRESS_STATUS, status);
+    state = status[1:0];
+    if (status[7]) fail($sformatf("STATUS %08h shows a power fault", status));
+    if (state == POWER_ON && !status[2]) fail($sformatf("STATUS %08h is ON with vdd_me_good low", status));
+    if (observed_power < 0) begin
+      power_trace = {power_trace, " ", power_name(state)};
+    end
+    else if (state != observed_power) begin
+      step = (int'(state) - observed_power + 4) % 4;
+      if (step == 3) begin
+        fail($sformatf("STATUS power state went back from %s to %s", power_name(observed_power[1:0]), power_name(state)));
+      end
+      power_trace = {power_trace, " ", power_name(state)};
+    end
+    observed_power = int'(state);
+  endtask
+
+  task automatic wait_power(input logic [1:0] target, input longint limit);
+    logic [31:0] status;
+    longint start;
+
+    scenario_step = $sformatf("waiting for STATUS %s", power_name(target));
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[1:0] == target) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("STATUS did not reach %s within %0d cycles (now %s)", power_name(target), limit, power_name(status[1:0])));
+        finish_run();
+      end
+    end
+  endtask
+
+  // scenario steps
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_tiles(input int f, input int count);
+    longint start;
+
+    scenario_step = $sformatf("waiting for %0d tiles of frame %0d", count, f);
+    start = cycle;
+    while (tiles_taken[f] < count) begin
+      @(posedge clk);
+      if (cycle - start > 100000) begin
+        fail($sformatf("timed out waiting for %0d tiles of frame %0d", count, f));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_vectors(input int f, input int count);
+    longint start;
+
+    scenario_step = $sformatf("waiting for %0d vectors of frame %0d", count, f);
+    start = cycle;
+    while (vectors_taken[f] < count) begin
+      @(posedge clk);
+      if (cycle - start > 100000) begin
+        fail($sformatf("timed out waiting for %0d vectors of frame %0d", count, f));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_frame_closed(input int f);
+    longint start;
+
+    scenario_step = $sformatf("waiting for the stat_frame_done of frame %0d", f);
+    start = cycle;
+    while (!strobe_seen[f] && !frame_cut[f]) begin
+      @(posedge clk);
+      if (cycle - start > 200000) begin
+        fail($sformatf("timed out waiting for the stat_frame_done of frame %0d", f));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic release_frame(input int f);
+    logic [31:0] size;
+
+    size = {17'h0, frame_high[f][6:0], 1'b0, frame_wide[f][6:0]};
+    if (size != written_size || frame_threshold[f] != written_threshold || frame_flash[f] != written_flash) begin
+      // frame size must stay unchanged until the previous frame's stat_frame_done
+      if (size != written_size && f > 0) wait_frame_closed(f - 1);
+      if (size != written_size) apb_write(ADDRESS_FRAME_SIZE, size);
+      if (frame_threshold[f] != written_threshold) apb_write(ADDRESS_THRESHOLD, frame_threshold[f]);
+      if (frame_flash[f] != written_flash) apb_write(ADDRESS_FLASH, frame_flash[f]);
+      written_size = size;
+      written_threshold = frame_threshold[f];
+      written_flash = frame_flash[f];
+      wait_clk(CONFIG_SETTLE_CYCLES);
+    end
+    @(posedge clk);
+    frame_released[f] = 1'b1;
+    scenario_step = $sformatf("running after the release of frame %0d", f);
+  endtask
+
+  task automatic release_all_frames();
+    for (int f = 0; f < frame_count; f++) begin
+      if (!frame_released[f]) release_frame(f);
+    end
+  endtask
+
+  task automatic setup_run(input logic power_on);
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+
+    apb_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_expect(ADDRESS_CONTROL, 32'h0, 32'h3, "CONTROL after reset");
+    apb_expect(ADDRESS_FRAME_SIZE, FRAME_SIZE_RESET, 32'h7F7F, "FRAME_SIZE after reset");
+    apb_expect(ADDRESS_THRESHOLD, THRESHOLD_RESET, 32'hFF, "THRESHOLD after reset");
+    apb_expect(ADDRESS_FLASH, FLASH_RESET, 32'hFFFF, "FLASH after reset");
+    apb_expect(ADDRESS_IRQ_ENABLE, 32'h0, 32'hF, "IRQ_ENABLE after reset");
+    apb_expect(ADDRESS_FRAME_COUNT, 32'h0, 32'hFFFF, "FRAME_COUNT after reset");
+    apb_expect(ADDRESS_STATUS, 32'h0, 32'h83, "STATUS after reset");
+
+    apb_expect_error(1'b0, 12'h028, 32'h0, "a read of the unmapped address 0x028");
+    apb_expect_error(1'b1, 12'hFFC, 32'h1, "a write to the unmapped address 0xFFC");
+    apb_expect_error(1'b1, ADDRESS_ID, 32'h0, "a write to the read-only ID");
+    apb_expect_error(1'b1, ADDRESS_STATUS, 32'h0, "a write to the read-only STATUS");
+    apb_expect_error(1'b1, ADDRESS_FRAME_SIZE, 32'h0000_4401, "FRAME_SIZE with 1 block wide");
+    apb_expect_error(1'b1, ADDRESS_FRAME_SIZE, 32'h0000_4479, "FRAME_SIZE with 121 blocks wide");
+    apb_expect_error(1'b1, ADDRESS_FRAME_SIZE, 32'h0000_0178, "FRAME_SIZE with 1 block high");
+    apb_expect_error(1'b1, ADDRESS_FRAME_SIZE, 32'h0000_4578, "FRAME_SIZE with 69 blocks high");
+    apb_expect(ADDRESS_FRAME_SIZE, FRAME_SIZE_RESET, 32'h7F7F, "FRAME_SIZE after rejected writes");
+    apb_write(ADDRESS_FRAME_SIZE, 32'h0000_0202);
+    apb_expect_error(1'b1, ADDRESS_FRAME_SIZE, 32'h0000_4400, "FRAME_SIZE with 0 blocks wide");
+    apb_expect(ADDRESS_FRAME_SIZE, 32'h0000_0202, 32'h7F7F, "FRAME_SIZE after a rejected write");
+    written_size = 32'h0000_0202;
+
+    apb_write(ADDRESS_IRQ_ENABLE, 32'hF);
+    if (power_on) begin
+      apb_write(ADDRESS_CONTROL, 32'h1);
+      wait_power(POWER_ON, POWER_WAIT_CYCLES);
+    end
+  endtask
+
+  task automatic pulse_clk_reset();
+    gaps_held = 1'b1;
+    wait_clk(8);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    if (!ref_valid && !tile_valid) fail("no stream word offered in the first cycle after rst_n");
+    observed_power = -1;
+    power_trace = {power_trace, " | rst_n |"};
+    wait_clk(8);
+    gaps_held = 1'b0;
+  endtask
+
+  task automatic pulse_apb_reset();
+    logic [31:0] unused;
+    logic error;
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    presetn = 1'b1;
+    // the transfer starts in the first cycle after release
+    apb_transfer(1'b1, ADDRESS_IRQ_ENABLE, 32'hF, unused, error);
+    if (error) fail("pslverr on the write in the first cycle after presetn");
+    written_size = FRAME_SIZE_RESET;
+    written_threshold = THRESHOLD_RESET;
+    written_flash = FLASH_RESET;
+    flash_since_apb_reset = 1'b0;
+    observed_power = -1;
+    power_trace = {power_trace, " | presetn |"};
+    apb_expect(ADDRESS_IRQ_ENABLE, 32'hF, 32'hF, "IRQ_ENABLE written in the first cycle after presetn");
+    apb_expect(ADDRESS_CONTROL, 32'h0, 32'h3, "CONTROL after presetn");
+    apb_expect(ADDRESS_FRAME_SIZE, FRAME_SIZE_RESET, 32'h7F7F, "FRAME_SIZE after presetn");
+    apb_expect(ADDRESS_THRESHOLD, THRESHOLD_RESET, 32'hFF, "THRESHOLD after presetn");
+    apb_expect(ADDRESS_FLASH, FLASH_RESET, 32'hFFFF, "FLASH after presetn");
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] status;
+    logic busy_seen;
+    longint busy_first_cycle;
+    longint busy_last_cycle;
+    longint transfers_first;
+    longint poll_cycle [$];
+    longint poll_transfers [$];
+    longint start;
+
+    wait_vectors(0, blocks(0));
+    wait_frame_closed(0);
+    wait_clk(16);
+    apb_write(ADDRESS_CONTROL, 32'h3);
+    apb_expect(ADDRESS_CONTROL, 32'h1, 32'h3, "CONTROL after bist_start");
+
+    busy_seen = 1'b0;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[3] || status[4]) break;
+      if (cycle - start > 2000) begin
+        fail("BIST neither busy nor done after bist_start");
+        finish_run();
+      end
+    end
+    if (status[3]) begin
+      busy_seen = 1'b1;
+      busy_first_cycle = cycle;
+      busy_last_cycle = cycle;
+      transfers_first = stream_transfers;
+    end
+
+    // frame 1 is offered while BIST runs
+    release_frame(1);
+    start = cycle;
+    while (status[3] || !status[4]) begin
+      read_status(status);
+      if (status[3]) begin
+        busy_last_cycle = cycle;
+        poll_cycle.push_back(cycle);
+        poll_transfers.push_back(stream_transfers);
+      end
+      if (cycle - start > 400000) begin
+        fail("BIST did not finish");
+        finish_run();
+      end
+    end
+    if (!status[5]) fail($sformatf("STATUS %08h: BIST done without pass", status));
+    apb_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h1FFF, "BIST_FAIL");
+
+    // status lags the core by its crossing, so the last polls before the end are not judged
+    if (busy_seen) begin
+      foreach (poll_cycle[i]) begin
+        if (poll_cycle[i] + 32 <= busy_last_cycle && poll_transfers[i] != transfers_first) begin
+          fail($sformatf("%0d stream words taken while BIST was busy", poll_transfers[i] - transfers_first));
+          break;
+        end
+      end
+      $display("NOTE BIST busy seen for %0d cycles", busy_last_cycle - busy_first_cycle);
+    end
+    else begin
+      $display("NOTE BIST was done at its first poll");
+    end
+  endtask
+
+  task automatic run_scenario();
+    case (test_name)
+      "reset_clk": begin
+        setup_run(1'b1);
+        release_frame(0);
+        release_frame(1);
+        wait_vectors(1, 2);
+        wait_clk(60);
+        pulse_clk_reset();
+        wait_power(POWER_ON, POWER_WAIT_CYCLES);
+        release_all_frames();
+      end
+      "reset_apb": begin
+        setup_run(1'b1);
+        release_frame(0);
+        release_frame(1);
+        wait_tiles(1, 4);
+        pulse_apb_reset();
+        // the edge stage needs the frame size of frame 2, so it is written before frame 2
+        release_frame(2);
+        wait_power(POWER_OFF, POWER_WAIT_CYCLES);
+        apb_write(ADDRESS_CONTROL, 32'h1);
+        wait_power(POWER_ON, POWER_WAIT_CYCLES);
+        release_all_frames();
+      end
+      "power": begin
+        setup_run(1'b0);
+        release_frame(0);
+        wait_tiles(0, 3);
+        apb_write(ADDRESS_CONTROL, 32'h1);
+        wait_power(POWER_ON, POWER_WAIT_CYCLES);
+        release_frame(1);
+        release_frame(2);
+        wait_tiles(2, 2);
+        apb_write(ADDRESS_CONTROL, 32'h0);
+        wait_power(POWER_SLEEP, POWER_WAIT_CYCLES);
+        if (!vdd_me_req || !vdd_me_good) fail("vdd_me_req or vdd_me_good low in SLEEP");
+        // a request again before OFF must still take the sequencer through OFF and a low vdd_me_good
+        apb_write(ADDRESS_CONTROL, 32'h1);
+        release_frame(3);
+        scenario_step = "waiting for the first tile word of frame 3";
+        while (tile_words_taken[3] == 0) @(posedge clk);
+        stall_window = 1'b1;
+        wait_vectors(3, blocks(3));
+        stall_window = 1'b0;
+        scenario_step = "waiting for vdd_me_req to fall";
+        while (request_falls == 0) @(posedge clk);
+        wait_power(POWER_ON, POWER_WAIT_CYCLES);
+        release_all_frames();
+      end
+      "bist": begin
+        setup_run(1'b1);
+        release_frame(0);
+        run_bist();
+        release_all_frames();
+      end
+      default: begin
+        setup_run(1'b1);
+        release_all_frames();
+      end
+    endcase
+  endtask
+
+  task automatic drain_run();
+    longint start;
+
+    scenario_step = "draining the run";
+    start = cycle;
+    while (!ref_driver_done || !tile_driver_done || owed_vectors.size() != 0 || owed_strobes.size() != 0) begin
+      @(posedge clk);
+      if (cycle - start > watchdog_cycles) begin
+        fail($sformatf("run did not drain: ref %b tile %b, %0d vectors and %0d strobes owed",
+                       ref_driver_done, tile_driver_done, owed_vectors.size(), owed_strobes.size()));
+        finish_run();
+      end
+    end
+    wait_clk(VECTOR_LATENCY + 100);
+  endtask
+
+  task automatic check_interrupts();
+    logic [31:0] expected;
+    logic [31:0] data;
+
+    expected = {28'h0, 1'b1, bist_expected, flash_since_apb_reset, 1'b1};
+    apb_expect(ADDRESS_IRQ_STATUS, expected, 32'hF, "IRQ_STATUS at the end of the run");
+    if (!irq) fail("irq low with enabled IRQ_STATUS bits set");
+    apb_write(ADDRESS_IRQ_STATUS, 32'h0);
+    apb_expect(ADDRESS_IRQ_STATUS, expected, 32'hF, "IRQ_STATUS after writing zeros");
+    apb_write(ADDRESS_IRQ_STATUS, 32'h1);
+    apb_expect(ADDRESS_IRQ_STATUS, expected & 32'hE, 32'hF, "IRQ_STATUS after clearing bit 0");
+    apb_write(ADDRESS_IRQ_STATUS, 32'hF);
+    apb_expect(ADDRESS_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS after clearing all bits");
+    repeat (4) @(posedge pclk);
+    if (irq) fail("irq high with IRQ_STATUS cleared");
+    apb_read(ADDRESS_IRQ_ENABLE, data);
+    if (data[3:0] != 4'hF) fail($sformatf("IRQ_ENABLE reads %08h at the end of the run", data));
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] status;
+    logic [31:0] data;
+    int cut_frames;
+
+    cut_frames = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      if (frame_cut[f]) begin
+        cut_frames++;
+        if (f != cut_frame_expected) fail($sformatf("frame %0d was cut by a reset", f));
+        continue;
+      end
+      if (tiles_taken[f] != blocks(f)) fail($sformatf("frame %0d: %0d tiles taken of %0d", f, tiles_taken[f], blocks(f)));
+      if (vectors_taken[f] != tiles_taken[f]) fail($sformatf("frame %0d: %0d vectors for %0d tiles", f, vectors_taken[f], tiles_taken[f]));
+      if (!strobe_seen[f]) fail($sformatf("frame %0d: no stat_frame_done", f));
+    end
+    if (cut_frame_expected >= 0 && cut_frames == 0) fail("the clk reset cut no frame");
+    if (request_rises != expected_rises || request_falls != expected_falls) begin
+      fail($sformatf("vdd_me_req rose %0d and fell %0d times, expected %0d and %0d",
+                     request_rises, request_falls, expected_rises, expected_falls));
+    end
+
+    read_status(status);
+    if (status[1:0] != POWER_ON) fail($sformatf("STATUS %08h at the end of the run, expected ON", status));
+    if (frame_count_checked) begin
+      apb_read(ADDRESS_FRAME_COUNT, data);
+      if (data[15:0] != strobe_total[15:0]) fail($sformatf("FRAME_COUNT %0d, %0d frames done", data[15:0], strobe_total));
+    end
+    check_interrupts();
+
+    $display("NOTE run %s: %0d frames, %0d tiles, %0d vectors, %0d strobes, %0d cycles", test_name,
+             frame_count, tile_total, vector_total, strobe_total, cycle);
+    $display("NOTE power states seen: %s", power_trace);
+    if (latency_figures) begin
+      if (latency_samples == 0) begin
+        fail("no vector latency measured");
+      end
+      else begin
+        $display("FIGURE latency_cycles %0d", latency_max);
+        $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+      end
+    end
+    if (block_figure) begin
+      if (block_interval_samples == 0) begin
+        fail("no vector interval within a block row measured");
+      end
+      else begin
+        $display("FIGURE block_cycles %0d", block_interval_max);
+        if (block_interval_max > TILE_SPACING) begin
+          fail($sformatf("block_cycles %0d over %0d, before frame %0d block %0d (%0d of %0d intervals over)",
+                         block_interval_max, TILE_SPACING, block_interval_worst.frame, block_interval_worst.block,
+                         block_interval_slow, block_interval_samples));
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    for (int f = 0; f < FRAMES_MAX; f++) begin
+      frame_released[f] = 1'b0;
+      frame_started[f] = 1'b0;
+      frame_cut[f] = 1'b0;
+      strobe_seen[f] = 1'b0;
+      ref_rule_reported[f] = 1'b0;
+      tiles_taken[f] = 0;
+      tile_words_taken[f] = 0;
+      vectors_taken[f] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+    end
+    else begin
+      $display("NOTE run %s, clk period %0.3f ns", test_name, clk_period_ns);
+      load_case();
+    end
+    if (error_count == 0) configure_run();
+
+    if (error_count != 0) begin
+      finish_run();
+    end
+    else begin
+      case_loaded = 1'b1;
+      fork
+        drive_reference_stream();
+        drive_tile_stream();
+        drive_vector_ready();
+      join_none
+      run_scenario();
+      drain_run();
+      final_checks();
+      finish_run();
+    end
+  end
+
+endmodule
