@@ -815,6 +815,8 @@ module unadilla_me_tb;
     if (!error) fail($sformatf("no pslverr on %s", label));
   endtask
 
+  int falls_at_last_read = 0;
+
   task automatic read_status(output logic [31:0] status);
     logic [1:0] state;
     int step;
@@ -828,12 +830,14 @@ module unadilla_me_tb;
     end
     else if (state != observed_power) begin
       step = (int'(state) - observed_power + 4) % 4;
-      if (step == 3) begin
+      // a fall of vdd_me_req since the last read means the sequencer passed through OFF
+      if (step == 3 && request_falls == falls_at_last_read) begin
         fail($sformatf("STATUS power state went back from %s to %s", power_name(observed_power[1:0]), power_name(state)));
       end
       power_trace = {power_trace, " ", power_name(state)};
     end
     observed_power = int'(state);
+    falls_at_last_read = request_falls;
   endtask
 
   task automatic wait_power(input logic [1:0] target, input longint limit);
