@@ -1,0 +1,52 @@
+source flow/load.tcl
+
+# one corner a session, so that each view keeps its own clock-to-output times
+set corner $::env(FLOW_CORNER)
+set ::flow_timing_view 1
+
+read_db $out/4_place.odb
+read_timing_views $corner
+read_sdc $sdc_func
+source $rc_setup
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+if {$corner ne "slow"} {
+  exit
+}
+
+# the abstract blocks Metal1 to Metal5 over the whole partition, where its own signals
+# will be routed, and leaves TopMetal1 to the supply straps, which are its supply pins.
+# write_abstract_lef loses the signal pins when it bloats the obstructions, so the view is
+# written from the database here.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+set file [open $out/$level.lef w]
+puts $file "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+puts $file "MACRO $level\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN $level 0 0 ;\n  SIZE $width BY $height ;"
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  set type [$bterm getSigType]
+  puts $file "  PIN [$bterm getName]\n    DIRECTION [$bterm getIoType] ;\n    USE $type ;"
+  foreach bpin [$bterm getBPins] {
+    set shapes {}
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$type in {POWER GROUND} && $layer ne $strap_layer} continue
+      lappend shapes [format "      LAYER %s ;\n        RECT %.3f %.3f %.3f %.3f ;" $layer \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+    if {[llength $shapes]} {
+      puts $file "    PORT\n[join $shapes \n]\n    END"
+    }
+  }
+  puts $file "  END [$bterm getName]"
+}
+puts $file "  OBS"
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  puts $file "    LAYER $layer ;\n      RECT 0 0 $width $height ;"
+}
+puts $file "  END\nEND $level\n\nEND LIBRARY"
+close $file

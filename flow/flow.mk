@@ -1,0 +1,110 @@
+FLOW_BUILD := build/flow
+FLOW_OPENROAD := openroad -threads 4 -no_init -exit
+FLOW_YOSYS := YOSYS_MAX_THREADS=4 yosys -c
+FLOW_PYTHON := $(or $(PYTHON_EXE),python3)
+
+# synthesis finds each module in the first of these folders that has a file of its name.
+FLOW_RTL_DIRS ?= rtl
+flow_rtl := $(sort $(foreach dir,$(FLOW_RTL_DIRS),$(wildcard $(dir)/*.sv)))
+
+flow_common := flow/kit.tcl flow/load.tcl
+flow_kit_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+
+# A stage runs again only when the hash of its inputs changes: its scripts, its sections
+# of the level's settings (each opened by a comment line that names it) and the previous
+# stage's result. the .inputs file is rewritten
+# only then, so its date tells make.
+flow_sections := synthesis|constraints|floorplan|pins|power grid|placement|scan
+flow_section = awk '/^\# ($(flow_sections))/{keep = ($$$$0 ~ /^\# ($(2))/)} keep' flow/$(1).tcl
+define flow_stamp
+$(FLOW_BUILD)/$(1)/$(2).inputs: flow_always | $(4)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(4); $(call flow_section,$(1),$(3)) | sha256sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# run a tool with its log; on failure show the end of the log
+define flow_run
+	@echo "flow: $(1) $(2)"
+	@start=$$$$(date +%s); \
+	  if FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) $(3) > $(FLOW_BUILD)/$(1)/$(2).log 2>&1; then \
+	    echo "flow: $(1) $(2) done in $$$$(( $$$$(date +%s) - start )) s"; \
+	  else \
+	    tail -40 $(FLOW_BUILD)/$(1)/$(2).log; echo "flow: $(1) $(2) failed, log in $(FLOW_BUILD)/$(1)/$(2).log"; exit 1; \
+	  fi
+endef
+
+define flow_level
+flow_$(1)_sdc := constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+$(call flow_stamp,$(1),1_synth,synthesis,flow/synth.tcl flow/kit.tcl $(flow_rtl))
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.inputs
+	$(call flow_run,$(1),1_synth,FLOW_RTL_DIRS="$(FLOW_RTL_DIRS)" $(FLOW_YOSYS) flow/synth.tcl)
+
+$(call flow_stamp,$(1),2_floorplan,floorplan|pins|constraints,$(FLOW_BUILD)/$(1)/1_synth.v flow/floorplan.tcl flow/$(1)_macros.tcl $(flow_common) $$(flow_$(1)_sdc) $(3))
+$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/2_floorplan.inputs
+	$(call flow_run,$(1),2_floorplan,$(FLOW_OPENROAD) flow/floorplan.tcl)
+
+$(call flow_stamp,$(1),3_pdn,power grid,$(FLOW_BUILD)/$(1)/2_floorplan.odb flow/pdn.tcl $(wildcard flow/$(1)_pdn.tcl) $(flow_common))
+$(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/3_pdn.inputs
+	$(call flow_run,$(1),3_pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
+
+$(call flow_stamp,$(1),4_1_global,placement|constraints|floorplan,$(FLOW_BUILD)/$(1)/3_pdn.odb flow/global_place.tcl flow/checks.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(FLOW_BUILD)/$(1)/4_1_global.odb: $(FLOW_BUILD)/$(1)/4_1_global.inputs
+	$(call flow_run,$(1),4_1_global,$(FLOW_OPENROAD) flow/global_place.tcl)
+
+$(call flow_stamp,$(1),4_place,placement|constraints,$(FLOW_BUILD)/$(1)/4_1_global.odb flow/detail_place.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.inputs
+	$(call flow_run,$(1),4_place,$(FLOW_OPENROAD) flow/detail_place.tcl)
+
+$(FLOW_BUILD)/$(1)/4_place.png: $(FLOW_BUILD)/$(1)/4_place.odb flow/picture.py
+	$(FLOW_PYTHON) flow/picture.py $(FLOW_BUILD)/$(1)/4_place.def "$(flow_kit_lefs) $(2)" $$@
+
+$(FLOW_BUILD)/$(1)/floorplan.check: $(FLOW_BUILD)/$(1)/4_place.odb scripts/check_floorplan.py flow/$(1).tcl
+	$(FLOW_PYTHON) scripts/check_floorplan.py --level $(1) --before-scan $(4) $(FLOW_BUILD)/$(1)/4_place.odb > $$@.new || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global $(1)-place $(1)-check
+$(1)-synth: $(FLOW_BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(FLOW_BUILD)/$(1)/2_floorplan.odb
+$(1)-pdn: $(FLOW_BUILD)/$(1)/3_pdn.odb
+$(1)-global: $(FLOW_BUILD)/$(1)/4_1_global.odb
+$(1)-place: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_BUILD)/$(1)/4_place.png
+$(1)-check: $(FLOW_BUILD)/$(1)/floorplan.check
+endef
+
+# the partition's views for the top, each corner in a session of its own
+flow_core_views := $(FLOW_BUILD)/me_core/me_core.lef $(foreach corner,slow fast typ,$(FLOW_BUILD)/me_core/me_core_$(corner).lib)
+
+define flow_views
+$(call flow_stamp,me_core,5_abstract,constraints,$(FLOW_BUILD)/me_core/4_place.odb flow/abstract.tcl $(flow_common) constraints/me_core.func.sdc)
+$(FLOW_BUILD)/me_core/me_core_fast.lib: $(FLOW_BUILD)/me_core/5_abstract.inputs
+	$(call flow_run,me_core,5_abstract_fast,FLOW_CORNER=fast $(FLOW_OPENROAD) flow/abstract.tcl)
+$(FLOW_BUILD)/me_core/me_core_typ.lib: $(FLOW_BUILD)/me_core/5_abstract.inputs
+	$(call flow_run,me_core,5_abstract_typ,FLOW_CORNER=typ $(FLOW_OPENROAD) flow/abstract.tcl)
+$(FLOW_BUILD)/me_core/me_core_slow.lib: $(FLOW_BUILD)/me_core/5_abstract.inputs
+	$(call flow_run,me_core,5_abstract_slow,FLOW_CORNER=slow $(FLOW_OPENROAD) flow/abstract.tcl)
+$(FLOW_BUILD)/me_core/me_core.lef: $(FLOW_BUILD)/me_core/me_core_slow.lib
+endef
+
+$(eval $(call flow_level,me_core,,,))
+$(eval $(call flow_level,unadilla_me,$(FLOW_BUILD)/me_core/me_core.lef,$(flow_core_views),--partition $(FLOW_BUILD)/me_core/4_place.odb))
+$(eval $(call flow_views))
+$(FLOW_BUILD)/unadilla_me/2_floorplan.inputs: $(flow_core_views)
+$(FLOW_BUILD)/unadilla_me/floorplan.check: $(FLOW_BUILD)/me_core/4_place.odb
+
+.PHONY: me_core-abstract flow flow-check flow-ci flow-clean flow_always
+me_core-abstract: $(flow_core_views)
+flow: me_core-place me_core-abstract unadilla_me-place
+flow-check: me_core-check unadilla_me-check
+
+flow-ci: $(FLOW_BUILD)/me_core/4_1_global.odb
+	$(FLOW_PYTHON) scripts/check_floorplan.py --level me_core --before-scan --global-placement $(FLOW_BUILD)/me_core/4_1_global.odb
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/me_core $(FLOW_BUILD)/unadilla_me

@@ -1,0 +1,65 @@
+# synthesis
+set hardened_blocks {}
+set clock_period 8.333
+set black_boxes {}
+# the specification's units keep their hierarchy. modules below them are flattened, so
+# that constants from a unit reach into them: lanes that a lane row never enables then
+# lose their registers instead of keeping clock gates that are tied off.
+set kept_modules {
+  me_intake me_ref_encoder me_tile_encoder me_admission
+  me_search me_scheduler me_window me_lane_row me_select me_candidates me_vector_field me_flash me_output
+  me_bist
+}
+set clock_gate_min_registers 8
+
+# constraints
+set sdc_func constraints/me_core.func.sdc
+set sdc_shift constraints/me_core.shift.sdc
+
+# floorplan
+# the rows leave one row free at the north and south edges, so that the Metal1 rails of
+# the outer rows stay inside the block.
+set die_width 3050.4
+set die_height 1459.08
+set core_margin_x 0.0
+set core_margin_y 3.78
+set utilization_target 53
+set macro_orientations {R0 MX}
+set macro_channel 60.0
+set macro_back_gap 7.56
+set macro_halo_x 4.0
+set macro_halo_y 4.0
+set channel_min 40.0
+
+# pins, all on the north edge: streams at the west end, vectors and status at the east end
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_distance 1.0
+set pin_regions {
+  top:10-690 {ref_valid ref_data* ref_sof ref_ready tile_valid tile_data* tile_sof tile_ready}
+  top:720-2240 {clk rst_n test_mode scan_en scan_in* scan_out* cfg_* bist_* busy}
+  top:2280-3040 {mv_valid mv_data* mv_ready stat_frame_done stat_flash stat_ref_hold}
+}
+
+# power grid
+set power_net VDD_ME
+set ground_net VSS
+set extra_supply_nets {}
+set macro_supply_pins {VDD_ME {^VDD!$} VDD_ME {^VDDARRAY!$} VSS {^VSS!$}}
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 3.0
+set strap_pitch 50.4
+set strap_offset 12.6
+set sram_strap_layer Metal5
+set sram_strap_width 1.8
+set sram_strap_pitch 25.2
+set sram_strap_offset 5.0
+
+# placement
+set place_density 0.62
+set place_timing_driven -timing_driven
+
+# scan
+set scan_stitched 0
+set scan_chains {clk 8}

@@ -1,0 +1,61 @@
+# synthesis
+set hardened_blocks [list [dict create name me_core \
+  lef build/flow/me_core/me_core.lef \
+  lib_slow build/flow/me_core/me_core_slow.lib \
+  lib_fast build/flow/me_core/me_core_fast.lib \
+  lib_typ build/flow/me_core/me_core_typ.lib]]
+set clock_period 8.333
+set black_boxes {me_core}
+set kept_modules {
+  me_apb_regs me_config_cdc me_status_cdc me_event_cdc me_sequencer me_ownership me_edge_stage me_port_in me_port_out
+}
+set clock_gate_min_registers 8
+
+# constraints
+set sdc_func constraints/unadilla_me.func.sdc
+set sdc_shift constraints/unadilla_me.shift.sdc
+
+# floorplan
+# the core is 411 rows tall. the partition fills the first 386 rows, the next one is cut
+# so that no rail touches the partition, and the always-on strip has the last 24 rows
+# (90.72 um).
+set die_width 3120.0
+set die_height 1568.70
+set core_margin_x 9.6
+set core_margin_y 7.56
+set utilization_target 53
+set utilization_tolerance 1.0
+set macro_orientations {R0}
+set partition_gap_x 25.2
+set macro_halo_x 25.2
+set macro_halo_y 1.0
+set channel_min 40.0
+
+# pins: streams on the west and east edges within the strip, the rest on the north edge
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_distance 0.84
+set pin_regions {
+  left:1471-1561 {ref_* tile_*}
+  right:1471-1561 {mv_* stat_*}
+  top:20-3100 {clk rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq vdd_me_req vdd_me_good test_mode scan_en scan_in* scan_out*}
+}
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set extra_supply_nets {VDD_ME}
+set macro_supply_pins {VDD_ME {^VDD_ME$}}
+set rail_width 0.44
+# the strap offset follows the partition's ground straps
+set strap_layer TopMetal1
+set strap_width 3.0
+set strap_pitch 50.4
+
+# placement
+set place_density 0.55
+set place_timing_driven -timing_driven
+
+# scan
+set scan_stitched 0
+set scan_chains {clk 1 pclk 1}
