@@ -27,14 +27,14 @@ lint:
 
 # continuous integration: lock, design and bench with mutants, the partition
 # through global placement, early sign-off of both levels, floorplan checks
-ci: ci-function ci-flow ci-early
+ci: model ci-function ci-flow ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/unadilla_me.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-flow: flow-ci
 
-ci-early: me_core-global unadilla_me-synth
+ci-early: me_core-global me_core-abstract unadilla_me-synth
 	$(SIGNOFF) run signoff/me_core.toml --early build/flow/me_core/4_1_global.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early-me_core
 	$(SIGNOFF) run signoff/unadilla_me.toml --early build/flow/unadilla_me/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci-early-unadilla_me
 
