@@ -22,7 +22,9 @@
     "rtl/me_bist.sv",
     "rtl/me_sram_2p_512x32.sv",
     "rtl/me_sram_2p_256x32.sv",
-    "rtl/me_sram_1p_512x64.sv"
+    "rtl/me_sram_1p_512x64.sv",
+    "rtl/me_reset_sync.sv",
+    "rtl/me_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -41,8 +43,6 @@
     "top": "unadilla_me_tb",
     "files": [
       "rtl/unadilla_me.sv",
-      "rtl/me_reset_sync.sv",
-      "rtl/me_sync.sv",
       "rtl/me_apb_regs.sv",
       "rtl/me_config_cdc.sv",
       "rtl/me_status_cdc.sv",

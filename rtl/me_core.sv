@@ -130,9 +130,38 @@ module me_core #(
   logic [12:0][63:0] bist_a_rdata;
   logic [8:0][31:0]  bist_b_rdata;
 
+  // unit resets
+  // the partition reset reaches some ten thousand registers, so each unit
+  // releases it from a synchronizer of its own, which leaves a full cycle for
+  // the unit's reset tree
+  logic intake_rst_n;
+  logic search_rst_n;
+  logic bist_rst_n;
+
+  me_reset_sync u_intake_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (intake_rst_n)
+  );
+
+  me_reset_sync u_search_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (search_rst_n)
+  );
+
+  me_reset_sync u_bist_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (bist_rst_n)
+  );
+
   me_intake u_intake (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (intake_rst_n),
     .cfg_blocks_wide    (cfg_blocks_wide),
     .cfg_blocks_high    (cfg_blocks_high),
     .cfg_threshold      (cfg_threshold),
@@ -197,7 +226,7 @@ module me_core #(
     .LANES (LANES)
   ) u_search (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (search_rst_n),
     .block_start        (block_start),
     .block_x            (block_x),
     .block_y            (block_y),
@@ -260,7 +289,7 @@ module me_core #(
 
   me_bist u_bist (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bist_rst_n),
     .start        (bist_start),
     .busy         (bist_busy),
     .done         (bist_done),
