@@ -320,7 +320,7 @@ module me_scheduler (
       half_active   <= half_next_active;
       half_read_row <= half_next_row;
       half_cycle    <= half_next_cycle;
-      claim_half    <= half_next_active;
+      claim_half    <= half_read_enable[0][1] | half_read_enable[1][1];
       for (int macro = 0; macro < 2; macro++) begin
         half_rd_a_en[macro]   <= half_read_enable[macro][0];
         half_rd_a_addr[macro] <= half_read_address[macro][0];
