@@ -254,24 +254,40 @@ on one broadcast bus.
 Schedule of one block
 ~~~~~~~~~~~~~~~~~~~~~
 
-=======================================================  ============  ========
-step                                                     lanes busy    cycles
-=======================================================  ============  ========
-coarse, 12 quarter rows, 4 codes a cycle from both ports  52            48 + 8
-half, 3 candidates on 3 lane rows, 5 cycles a row         54            50 + 8
-fine, 18 rows of 4 quarters, 4 cycles a row               36            72 + 8
-select, vector write-back, hand-off                                     16
-total                                                                   210
-=======================================================  ============  ========
+The passes of a block run in series, so the half pass of block ``n`` always
+finds the final vector of block ``n-1``. Cycles count from ``block_start``,
+which comes 6 cycles after the tile's last word reaches the core.
+
+=======================================================  ==========  ==========  ==============
+step                                                     lanes busy  reads       winner ready
+=======================================================  ==========  ==========  ==============
+coarse, 12 quarter rows, 4 codes a cycle from both ports  52          1 to 48     58
+half, 3 candidates on 3 lane rows, 6 cycles a row         54          57 to 116   128
+fine, 18 rows of 4 quarters, 4 cycles a row               36          131 to 202  212
+vector in the output stage                                                        213
+=======================================================  ==========  ==========  ==============
 
 In the coarse pass one quarter reference row is loaded into every row
 register at once, and lane row ``k`` serves the dy indices ``k``, ``k+4`` and
 ``k+8`` (dy + 4) in turn, each against the current row that pairs with it. In
 the half pass each candidate has its own lane row and row register, and the
-three run in step on the same current rows. The fine pass uses 36 lanes
-because the searched tile buffer gives two words (four codes) a cycle and a
-current row is eight words. The cycle model (``model/schedule.py``) checks
-this schedule and the frame time, and its figures are given under Budgets.
+three run in step on the same current rows. Each candidate gets two cycles of
+a half row on both ports of both half macros. Five cycles a row would not do,
+because the half ring has 21 column pairs: a span that wraps from pair 20 to
+pair 0 takes two neighboring words from one macro, and three such spans can
+need 12 words from one macro in a row. The coarse winner's candidate is read
+last in each half row, so the half pass starts before the coarse winner is
+known. The fine pass uses 36 lanes because the searched tile buffer gives two
+words (four codes) a cycle and a current row is eight words. Every lane reads a
+fixed position of its lane row's code bus, and the row register feeds that bus
+through a small per-pass select for lanes 6 to 12. Lanes 13 to 17 of lane row
+3 serve no pass, and synthesis removes their logic.
+
+The cycle model (``model/schedule.py``) checks this schedule against the port
+accounting of every row and the frame time at 1920x1088 with both streams at
+full rate. It gives 213 cycles a block against the bound of 216, one vector
+every 240 cycles within a row and across row starts, and 1,959,082 cycles a
+frame. With an 80-column ring the same rules give 269 cycles a block.
 
 Memories
 ~~~~~~~~
@@ -415,7 +431,7 @@ Budgets
 ==================  ======================================================================
 item                budget
 ==================  ======================================================================
-cells               ``me_core`` 27,000 switched, the top 4,000 always-on (estimate)
+cells               ``me_core`` about 73,000 switched, the top about 2,100 always-on
 utilization         53% of the top's core, over both levels
 static IR drop      1.6% at the workload's power: ``me_core`` 1.2%, the top 0.4%
 clock               8.333 ns at slow, 1.08 V, 125 C, 0.25 ns setup and 0.05 ns hold
@@ -426,3 +442,14 @@ latency             ``VECTOR_LATENCY`` = 700 cycles, constant
 
 The IR-drop budget is 2% at 1.25 times the workload's power, which is 1.6% at
 the workload's power, shared between the levels because their drops add.
+
+The plan estimated 27,000 switched and 4,000 always-on cells. The first
+synthesis with ``LANES`` = 72 (run 001) gave ``me_core`` 78,096 cells, 73,118
+without the buffers that ABC inserts, and the top 2,089. The estimate above is
+corrected to those counts. The partition's count is not a matter of the lane
+count, which the schedule fixes: the 72 lanes take about 11,400 cells, and the
+rest goes to the window staging and its per-row code buses (about 9,700), the
+select trees (about 9,500), the reference and tile encoders with their column
+buffers and write queues (about 15,000), the BIST comparators (about 1,900) and
+about 10,100 flip-flops in all. The floorplan is sized from the measured area at
+freeze, so the 53% utilization holds with the corrected count.

@@ -3,8 +3,6 @@ import math
 import sys
 
 BLOCK_PERIOD = 240
-PIPELINE = 8
-SELECT_CYCLES = 16
 SEARCH_BOUND = 216
 FRAME_BOUND = 2_000_000
 VECTOR_LATENCY = 700
@@ -22,7 +20,16 @@ HALF_RING = 42
 QUARTER_RING = 20
 LANE_ROWS = 4
 LANES_PER_ROW = 18
-HALF_ROW_CYCLES = 5
+
+# the scheduler's timeline, in cycles after block_start: first read, reads, winner ready
+COARSE = (1, 48, 58)
+HALF = (57, 60, 128)
+FINE = (131, 72, 212)
+VECTOR_READY = 213
+
+# a half row gives each candidate two cycles on both ports of both half macros
+HALF_ROW_CYCLES = 6
+HALF_CANDIDATE_CYCLES = 2
 
 
 # ring slots
@@ -88,15 +95,11 @@ def coarse_rows(block):
 def half_rows(block, centers):
     steps = []
     for k in range(10):
-        macros = {}
+        step = 0
         for cx, cy in centers:
             counts = words_by_macro(half_location, HALF_RING, cy + 7 + k, 8 * block + cx - 1, 10)
-            for macro, count in counts.items():
-                macros[macro] = macros.get(macro, 0) + count
-        ports = math.ceil(max(macros.values()) / 2)
-        lanes = math.ceil(9 * 8 / LANES_PER_ROW)
-        current = math.ceil(4 / 2)
-        steps.append(max(ports, lanes, current, HALF_ROW_CYCLES))
+            step += max(HALF_CANDIDATE_CYCLES, math.ceil(max(counts.values()) / 2))
+        steps.append(max(step, HALF_ROW_CYCLES))
     return steps
 
 
@@ -120,7 +123,7 @@ def block_schedule(block, centers, fine_center):
     coarse = sum(coarse_rows(block))
     half = sum(half_rows(block, centers))
     fine = sum(fine_rows(block, fine_center))
-    return coarse, half, fine, coarse + half + fine + 3 * PIPELINE + SELECT_CYCLES
+    return coarse, half, fine
 
 
 def worst_coarse_row():
@@ -145,28 +148,17 @@ def worst_half_pass():
             macros = words_by_macro(half_location, HALF_RING, parity, start, 10)
             pattern[(start, parity)] = (macros.get(0, 0), macros.get(1, 0))
 
-    strict = 0
-    strict_case = None
-    staged = 0
+    # one candidate alone: the most words that one macro gives it in a row
+    candidate = max(max(words) for words in pattern.values())
+
+    # three candidates sharing the ports of a row, as a five-cycle row would need
+    shared = 0
     choices = list(itertools.product(range(-11, 12), range(2)))
     for phase in range(0, HALF_RING, 2):
         for candidates in itertools.combinations_with_replacement(choices, 3):
-            placement = [cx for cx, _ in candidates]
-            parities = [parity for _, parity in candidates]
-            starts = [(phase + cx - 1) % HALF_RING for cx in placement]
-            rows = []
-            for k in range(2):
-                words = [pattern[(start, (parity + k) % 2)] for start, parity in zip(starts, parities)]
-                rows.append((sum(w[0] for w in words), sum(w[1] for w in words)))
-            row_cycles = math.ceil(max(rows[0]) / 2)
-            if row_cycles > strict:
-                strict = row_cycles
-                strict_case = (phase, list(zip(placement, parities)))
-
-            # rows alternate between the two patterns, so two rows bound any run of rows
-            pair_cycles = math.ceil(max(rows[0][0] + rows[1][0], rows[0][1] + rows[1][1]) / 4)
-            staged = max(staged, pair_cycles)
-    return strict, strict_case, staged
+            words = [pattern[((phase + cx - 1) % HALF_RING, parity)] for cx, parity in candidates]
+            shared = max(shared, math.ceil(max(sum(w[0] for w in words), sum(w[1] for w in words)) / 2))
+    return candidate, shared
 
 
 # frame at full rate
@@ -260,24 +252,29 @@ def main():
     if not check_ring_maps():
         failures.append("ring address maps")
 
-    coarse, half, fine, total = block_schedule(100, [(0, 0)] * 3, (0, 0))
-    print(f"block schedule: coarse {coarse}+{PIPELINE}, half {half}+{PIPELINE}, fine {fine}+{PIPELINE}, "
-          f"select and hand-off {SELECT_CYCLES}, {total} cycles")
-    if (coarse, half, fine, total) != (48, 50, 72, 210):
+    coarse, half, fine = block_schedule(100, [(0, 0)] * 3, (0, 0))
+    print(f"block schedule: coarse reads {coarse} (winner at {COARSE[2]}), half reads {half} (winner at {HALF[2]}), "
+          f"fine reads {fine} (winner at {FINE[2]}), vector in the output stage at {VECTOR_READY}")
+    if (coarse, half, fine) != (COARSE[1], HALF[1], FINE[1]):
         failures.append("nominal block schedule")
+    if not (COARSE[0] + COARSE[1] <= HALF[0] + HALF[1] and HALF[2] <= FINE[0] and FINE[2] < VECTOR_READY):
+        failures.append("pass order")
 
     coarse_row = worst_coarse_row()
     fine_row = worst_fine_row()
-    half_row, half_case, staged_row = worst_half_pass()
-    worst = 12 * coarse_row + 10 * max(HALF_ROW_CYCLES, half_row) + 18 * fine_row + 3 * PIPELINE + SELECT_CYCLES
-    print(f"longest rows with port accounting: coarse {coarse_row}, half {half_row}, fine {fine_row} cycles")
-    print(f"longest half row at half ring phase {half_case[0]}, candidates (dx, row parity) {half_case[1]}; "
-          f"{staged_row} cycles a row with the next row's words read one row ahead")
-    print(f"cycles a block scheduled: {total}, at most {worst} (bound {SEARCH_BOUND})")
-    if worst > SEARCH_BOUND:
-        failures.append(f"block schedule with port accounting {worst} > {SEARCH_BOUND}")
+    candidate_words, shared_row = worst_half_pass()
+    candidate_cycles = math.ceil(candidate_words / 2)
+    print(f"longest rows with port accounting: coarse {coarse_row}, half {candidate_cycles} a candidate "
+          f"({candidate_words} words from one macro), fine {fine_row} cycles")
+    print(f"half rows shared by three candidates would need up to {shared_row} cycles, so each candidate "
+          f"gets {HALF_CANDIDATE_CYCLES} cycles and a row {HALF_ROW_CYCLES}")
+    if coarse_row > COARSE[1] // 12 or candidate_cycles > HALF_CANDIDATE_CYCLES or fine_row > FINE[1] // 18:
+        failures.append("a row does not fit its cycles")
+    print(f"cycles a block: {VECTOR_READY} (bound {SEARCH_BOUND})")
+    if VECTOR_READY > SEARCH_BOUND:
+        failures.append(f"block schedule {VECTOR_READY} > {SEARCH_BOUND}")
 
-    figures = frame_figures(120, 68)
+    figures = frame_figures(120, 68, search=VECTOR_READY)
     print(f"1920x1088: longest interval between vectors within a row {figures['within']}, "
           f"row-start interval {figures['row_start']}, vector ready {figures['ready']} cycles after its tile")
     print(f"frame time {figures['frame']} cycles (bound {FRAME_BOUND})")
@@ -288,13 +285,7 @@ def main():
     if figures["ready"] > VECTOR_LATENCY - 2:
         failures.append("vector ready")
 
-    slow = frame_figures(120, 68, search=worst)
-    print(f"frame time with {worst}-cycle searches {slow['frame']} cycles, "
-          f"longest interval within a row {slow['within']}")
-    if slow["frame"] > FRAME_BOUND:
-        failures.append("frame time with the longest searches")
-
-    narrow = frame_figures(120, 68, ring=80)
+    narrow = frame_figures(120, 68, ring=80, search=VECTOR_READY)
     print(f"ring of 84 columns {figures['frame']} cycles a frame and {figures['within']} a block, "
           f"ring of 80 columns {narrow['frame']} and {narrow['within']}")
     if narrow["frame"] <= figures["frame"]:

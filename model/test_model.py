@@ -142,27 +142,29 @@ def test_restart_starts_the_count_again():
 
 
 def test_block_schedule():
-    assert schedule.block_schedule(100, [(0, 0)] * 3, (0, 0)) == (48, 50, 72, 210)
+    assert schedule.block_schedule(100, [(0, 0)] * 3, (0, 0)) == (48, 60, 72)
     assert schedule.check_ring_maps()
     assert schedule.worst_coarse_row() == 4
     assert schedule.worst_fine_row() == 4
+    assert schedule.VECTOR_READY <= schedule.SEARCH_BOUND
 
 
-def test_half_ring_wrap_costs_a_cycle():
+def test_half_ring_wrap_needs_six_cycles():
     straddle = schedule.words_by_macro(schedule.half_location, schedule.HALF_RING, 0, 37, 10)
     inside = schedule.words_by_macro(schedule.half_location, schedule.HALF_RING, 0, 11, 10)
     assert sorted(straddle.values()) == [2, 4]
     assert sorted(inside.values()) == [3, 3]
-    assert max(schedule.half_rows(5, [(-2, 0)] * 3)) == 6
-    assert max(schedule.half_rows(5, [(-1, 0)] * 3)) == 5
+    candidate_words, shared_row = schedule.worst_half_pass()
+    assert candidate_words == 4
+    assert shared_row == 6
 
 
 def test_frame_time():
-    figures = schedule.frame_figures(120, 68)
+    figures = schedule.frame_figures(120, 68, search=schedule.VECTOR_READY)
     assert figures["within"] == 240
     assert figures["frame"] <= 2_000_000
     assert figures["ready"] < 698
-    narrow = schedule.frame_figures(120, 68, ring=80)
+    narrow = schedule.frame_figures(120, 68, ring=80, search=schedule.VECTOR_READY)
     assert narrow["frame"] > 2_000_000
     assert narrow["within"] > 240
 
