@@ -113,13 +113,16 @@ blocks of a row are searched.
 Registers
 ---------
 
-Registers sit in the ``pclk`` domain at 32-bit aligned addresses. ``pready``
-is low while ``presetn`` is asserted and for the first three ``pclk`` cycles
-after its release, while the release passes the reset synchronizer. A
-transfer in that time gets wait states and is then served. At all other times
-``pready`` is high, so transfers take no wait states.
-``pslverr`` is raised for an address outside the map, a write to a read-only
-register, or a frame size out of range (the register then keeps its value).
+Registers sit in the ``pclk`` domain at 32-bit aligned addresses. The APB
+inputs are registered at the pins, so every transfer takes one wait state.
+``pready`` is low in the first cycle of the access phase and high in the
+second, when ``prdata`` and ``pslverr`` are valid. ``pready`` is also low
+while ``presetn`` is asserted and for the first three ``pclk`` cycles after
+its release, while the release passes the reset synchronizer. A transfer in
+that time gets more wait states and is then served.
+``pslverr`` is raised in the last cycle of a transfer to an address outside
+the map, a write to a read-only register, or a frame size out of range (the
+register then keeps its value). It is low at all other times.
 
 =======  ===============  ======  ==========================================================
 offset   register         access  fields (reset value)

@@ -155,11 +155,18 @@ def case_backpressure():
 
 
 def case_geometry_small():
-    scene = Scene(Pan(51, 32, 48, [(12, 9), (-14, -10), (18, 12), (-20, -14), (22, 15)]))
+    scene = Scene(Pan(51, 32, 48, [(12, 9), (-14, -10), (18, 12), (-20, -14), (22, 15), (0, 0), (0, 0)]))
     sequence = frames((2, 2), ["cR", "c", "c"]) + frames((3, 2), ["cR", "c"], threshold=3)
 
     # the size change alone restarts the core
     sequence[3].event = None
+
+    # two uniform frames, so that every position of the second ties and the clamps at
+    # the bottom and right edges decide the vectors; the luma floor keeps them from
+    # being taken for a flash
+    sequence += frames((3, 2), ["c", "c"], threshold=3, flash_luma=255)
+    scene.effects[5] = (0, 96)
+    scene.effects[6] = (0, 96)
     return scene, sequence
 
 

@@ -416,7 +416,7 @@ module unadilla_me_tb;
         latency_figures = 1'b0;
         expected_owners = "cR c c";
       end
-      "geometry_small": expected_owners = "cR c c cR c";
+      "geometry_small": expected_owners = "cR c c cR c c c";
       "geometry_wide": begin
         gap_one_in = 32;
         expected_owners = "cR c";
@@ -747,11 +747,18 @@ module unadilla_me_tb;
     end
   end
 
+  // pslverr belongs to the last cycle of a transfer and is low at all other times
+  always @(posedge pclk) begin
+    if (presetn && pslverr && !(psel && penable && pready)) begin
+      fail("pslverr high outside the last cycle of a transfer");
+    end
+  end
+
   // the setup phase is driven at once, so the caller stands on a falling pclk edge
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error);
     int waits;
-    int late_waits;
+    logic settled;
 
     psel = 1'b1;
     penable = 1'b0;
@@ -762,14 +769,14 @@ module unadilla_me_tb;
     penable = 1'b1;
     @(posedge pclk);
     waits = 0;
-    late_waits = 0;
+    settled = pclk_since_release > 4;
     while (!pready && waits < 16) begin
       waits++;
-      if (pclk_since_release > 4) late_waits++;
       @(posedge pclk);
     end
-    // wait states are allowed only while the release of presetn passes the reset synchronizer
-    if (late_waits != 0 || !pready) begin
+    // every transfer takes one wait state, and more only while the release of presetn
+    // passes the reset synchronizer
+    if (!pready || (settled && waits != 1)) begin
       fail($sformatf("apb %s at 0x%03h saw %0d wait states", write ? "write" : "read", address, waits));
     end
     read_data = prdata;
@@ -1066,7 +1073,8 @@ module unadilla_me_tb;
       $display("NOTE BIST busy seen for %0d cycles", busy_last_cycle - busy_first_cycle);
     end
     else begin
-      $display("NOTE BIST was done at its first poll");
+      // the march over 512-word macros lasts thousands of cycles, far longer than a STATUS read
+      fail("STATUS never showed BIST busy");
     end
   endtask
 
