@@ -51,9 +51,12 @@ port                   dir    width  clock   function
 =====================  =====  =====  ======  ===========================================================
 
 Streams enter on the west edge and vectors and status leave on the east edge.
-Every functional port is registered in the always-on strip. Clocks, resets,
-``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` are not, and
-``vdd_me_good`` enters through a synchronizer.
+Every functional port is registered in the always-on strip: each input goes
+straight to a flop and each output comes straight from one. ``mv_ready`` also
+drives the load enable of the vector output register, because a word must
+stay on ``mv_data`` until the cycle in which it is taken. Clocks, resets,
+``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered,
+and ``vdd_me_good`` enters through a synchronizer.
 
 Streams
 -------

@@ -42,13 +42,18 @@ module me_apb_regs (
   localparam logic [9:0] IRQ_ENABLE  = 10'h008;
   localparam logic [9:0] FRAME_COUNT = 10'h009;
 
+  logic        select;
+  logic        enable;
+  logic        writing;
+  logic [11:0] address;
+  logic [31:0] write_data;
+  logic        answered;
   logic [9:0]  index;
   logic        mapped;
   logic        read_only;
   logic        size_legal;
   logic        error;
-  logic        setup;
-  logic        access;
+  logic        respond;
   logic        write;
   logic        bist_pass;
   logic [3:0]  irq_status;
@@ -56,17 +61,35 @@ module me_apb_regs (
   logic [15:0] frame_count;
   logic [31:0] read_data;
 
-  // decode
-  assign index      = paddr[11:2];
-  assign mapped     = paddr[1:0] == 2'd0 && index <= FRAME_COUNT;
-  assign read_only  = index == ID || index == STATUS || index == BIST_FAIL || index == FRAME_COUNT;
-  assign size_legal = pwdata[6:0] >= 7'd2 && pwdata[6:0] <= 7'd120 && pwdata[14:8] >= 7'd2 && pwdata[14:8] <= 7'd68;
-  assign error      = !mapped || (pwrite && (read_only || (index == FRAME_SIZE && !size_legal)));
+  // port registers
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      select     <= 1'b0;
+      enable     <= 1'b0;
+      writing    <= 1'b0;
+      address    <= '0;
+      write_data <= '0;
+    end else begin
+      select     <= psel;
+      enable     <= penable;
+      writing    <= pwrite;
+      address    <= paddr;
+      write_data <= pwdata;
+    end
+  end
 
-  // the response is registered while the transfer waits for its access cycle
-  assign setup  = psel && !(penable && pready);
-  assign access = psel && penable && pready;
-  assign write  = access && pwrite && !error;
+  // decode
+  assign index      = address[11:2];
+  assign mapped     = address[1:0] == 2'd0 && index <= FRAME_COUNT;
+  assign read_only  = index == ID || index == STATUS || index == BIST_FAIL || index == FRAME_COUNT;
+  assign size_legal = write_data[6:0] >= 7'd2 && write_data[6:0] <= 7'd120 && write_data[14:8] >= 7'd2 && write_data[14:8] <= 7'd68;
+  assign error      = !mapped || (writing && (read_only || (index == FRAME_SIZE && !size_legal)));
+
+  // a transfer is served in its first access cycle, when its setup is seen, and
+  // completes in the next with pready. an access whose setup fell in the reset is
+  // served once it is seen.
+  assign respond = select && (!enable || (!pready && !answered));
+  assign write   = respond && writing && !error;
 
   assign bist_pass = bist_done && bist_fail == '0;
 
@@ -89,13 +112,15 @@ module me_apb_regs (
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
-      pready  <= 1'b0;
-      prdata  <= '0;
-      pslverr <= 1'b0;
+      pready   <= 1'b0;
+      answered <= 1'b0;
+      prdata   <= '0;
+      pslverr  <= 1'b0;
     end else begin
-      pready  <= 1'b1;
-      prdata  <= (setup && !pwrite && mapped) ? read_data : '0;
-      pslverr <= setup && error;
+      pready   <= respond;
+      answered <= pready;
+      prdata   <= (respond && !writing && mapped) ? read_data : '0;
+      pslverr  <= respond && error;
     end
   end
 
@@ -112,24 +137,24 @@ module me_apb_regs (
       flash_luma    <= 8'd4;
       irq_enable    <= '0;
     end else begin
-      bist_request <= write && index == CONTROL && pwdata[1];
+      bist_request <= write && index == CONTROL && write_data[1];
       config_write <= write && (index == FRAME_SIZE || index == THRESHOLD || index == FLASH);
       if (write && index == CONTROL) begin
-        power_request <= pwdata[0];
+        power_request <= write_data[0];
       end
       if (write && index == FRAME_SIZE) begin
-        blocks_wide <= pwdata[6:0];
-        blocks_high <= pwdata[14:8];
+        blocks_wide <= write_data[6:0];
+        blocks_high <= write_data[14:8];
       end
       if (write && index == THRESHOLD) begin
-        threshold <= pwdata[7:0];
+        threshold <= write_data[7:0];
       end
       if (write && index == FLASH) begin
-        flash_cost <= pwdata[7:0];
-        flash_luma <= pwdata[15:8];
+        flash_cost <= write_data[7:0];
+        flash_luma <= write_data[15:8];
       end
       if (write && index == IRQ_ENABLE) begin
-        irq_enable <= pwdata[3:0];
+        irq_enable <= write_data[3:0];
       end
     end
   end
@@ -142,7 +167,7 @@ module me_apb_regs (
       irq         <= 1'b0;
     end else begin
       if (write && index == IRQ_STATUS) begin
-        irq_status <= (irq_status & ~pwdata[3:0]) | events;
+        irq_status <= (irq_status & ~write_data[3:0]) | events;
       end else begin
         irq_status <= irq_status | events;
       end

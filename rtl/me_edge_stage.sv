@@ -11,15 +11,18 @@ module me_edge_stage (
   input  logic        ref_sof,
   input  logic        ref_to_edge,
   output logic        ref_complete,
+  output logic        ref_final,
   output logic        ref_continue_ready,
   output logic        ref_start_ready,
 
   input  logic        tile_transfer,
   input  logic        tile_sof,
+  input  logic        tile_in_flight,
   input  logic        tile_to_edge,
   input  logic        tile_owned,
   output logic        tile_last,
   output logic        tile_complete,
+  output logic        tile_final,
   output logic        tile_continue_ready,
   output logic        tile_start_ready,
   output logic        tile_spaced,
@@ -31,7 +34,8 @@ module me_edge_stage (
 );
 
   // the counters follow every frame at the pins, whoever owns it, so that the
-  // rules and the vector order hold across a change of owner
+  // rules and the vector order hold across a change of owner. they see each word
+  // one cycle after its transfer, while the next word may already be at the pins.
 
   // reference words: 14 a column, 16 * W columns a row, H rows
   logic        ref_synced;
@@ -46,13 +50,20 @@ module me_edge_stage (
   logic        ref_column_end;
   logic        ref_row_end;
   logic        ref_frame_end;
+  logic        ref_last_column;
+  logic        ref_last_row;
 
-  assign ref_start      = ref_transfer & ref_sof;
-  assign ref_step       = ref_transfer & ~ref_sof & ref_synced & ~ref_done;
-  assign ref_column_end = ref_word == 4'd13;
-  assign ref_row_end    = ref_column_end & ref_column == {ref_wide_last, 4'hF};
-  assign ref_frame_end  = ref_row_end & ref_row == ref_high_last;
-  assign ref_complete   = ~ref_start & (ref_done | (ref_step & ref_frame_end));
+  assign ref_start       = ref_transfer & ref_sof;
+  assign ref_step        = ref_transfer & ~ref_sof & ref_synced & ~ref_done;
+  assign ref_column_end  = ref_word == 4'd13;
+  assign ref_last_column = ref_column == {ref_wide_last, 4'hF};
+  assign ref_last_row    = ref_row == ref_high_last;
+  assign ref_row_end     = ref_column_end & ref_last_column;
+  assign ref_frame_end   = ref_row_end & ref_last_row;
+  assign ref_complete    = ~ref_start & (ref_done | (ref_step & ref_frame_end));
+  // the next word is the last of the frame
+  assign ref_final       = ref_synced & ref_last_column & ref_last_row
+                         & (ref_step ? ref_word == 4'd12 : ~ref_start & ~ref_done & ref_column_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,6 +110,8 @@ module me_edge_stage (
   logic       tile_step;
   logic       tile_frame_end;
   logic       tile_next_last;
+  logic       tile_after_last;
+  logic       tile_may_be_last;
 
   assign tile_start     = tile_transfer & tile_sof;
   assign tile_step      = tile_transfer & ~tile_sof & tile_synced & ~tile_done;
@@ -106,6 +119,11 @@ module me_edge_stage (
   assign tile_frame_end = tile_x == tile_wide_last & tile_y == tile_high_last;
   assign tile_complete  = ~tile_start & (tile_done | (tile_last & tile_frame_end));
   assign tile_next_last = tile_synced & ~tile_complete & (tile_step ? tile_word == 8'd142 : ~tile_start & tile_word == 8'd143);
+  assign tile_final     = tile_next_last & tile_frame_end;
+
+  // a word at the pins now may be the one before a last word
+  assign tile_after_last  = tile_synced & ~tile_complete & (tile_step ? tile_word == 8'd141 : ~tile_start & tile_word == 8'd142);
+  assign tile_may_be_last = tile_next_last | (tile_in_flight & tile_after_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,13 +186,14 @@ module me_edge_stage (
   end
 
   // flow control
+  // spacing counts from the cycle after a last word is seen, one cycle after its transfer
   assign ref_continue_ready  = mv_ready_seen;
   assign ref_start_ready     = mv_ready_seen & strobes_owed <= 3'sd0;
-  assign tile_continue_ready = mv_ready_seen & (~tile_next_last | (spacing >= 8'd239 & vectors_owed < 4'd3));
+  assign tile_continue_ready = mv_ready_seen & (~tile_may_be_last | (spacing >= 8'd238 & vectors_owed < 4'd3));
   assign tile_start_ready    = mv_ready_seen;
-  assign tile_spaced         = ~tile_next_last | spacing >= 8'd239;
+  assign tile_spaced         = ~tile_may_be_last | spacing >= 8'd238;
 
-  // vector timers: a tile last word at the pins in cycle t leaves here in t + 699
+  // vector timers: a tile last word at the pins in cycle t is seen in t + 1 and leaves here in t + 699
   logic [2:0]      slot_valid;
   logic [2:0]      slot_end;
   logic [2:0][9:0] slot_count;
@@ -203,7 +222,7 @@ module me_edge_stage (
       if (vector_push) begin
         slot_valid[slot_write] <= 1'b1;
         slot_end[slot_write]   <= tile_frame_end;
-        slot_count[slot_write] <= 10'd697;
+        slot_count[slot_write] <= 10'd696;
         slot_write             <= slot_write == 2'd2 ? 2'd0 : slot_write + 2'd1;
       end
       if (vector_pop) begin
@@ -227,7 +246,7 @@ module me_edge_stage (
 
   assign mv_data = {1'b0, out_end, 1'b1, 29'd0};
 
-  // frame strobe: the frame's last tile word in cycle t gives the strobe here in t + 299
+  // frame strobe: the frame's last tile word at the pins in cycle t gives the strobe here in t + 299
   logic       strobe_pending;
   logic [8:0] strobe_count;
 
@@ -242,7 +261,7 @@ module me_edge_stage (
       stat_frame_done <= strobe_due;
       if (vector_push && tile_frame_end) begin
         strobe_pending <= 1'b1;
-        strobe_count   <= 9'd297;
+        strobe_count   <= 9'd296;
       end else if (strobe_due) begin
         strobe_pending <= 1'b0;
       end else if (strobe_pending) begin

@@ -3,11 +3,14 @@ module me_ownership (
   input  logic        rst_n,
 
   input  logic        core_running,
-  input  logic        core_frames,
+  input  logic        core_frames_next,
 
+  input  logic        ref_valid,
   input  logic        ref_transfer,
   input  logic        ref_sof,
+  input  logic        ref_in_flight,
   input  logic        ref_complete,
+  input  logic        ref_final,
   input  logic        core_ref_ready,
   input  logic        edge_ref_continue,
   input  logic        edge_ref_start,
@@ -15,10 +18,13 @@ module me_ownership (
   output logic        ref_to_edge,
   output logic        ref_ready,
 
+  input  logic        tile_valid,
   input  logic        tile_transfer,
   input  logic        tile_sof,
+  input  logic        tile_in_flight,
   input  logic        tile_last,
   input  logic        tile_complete,
+  input  logic        tile_final,
   input  logic        core_tile_ready,
   input  logic        edge_tile_continue,
   input  logic        edge_tile_start,
@@ -53,13 +59,18 @@ module me_ownership (
     settle = (owner == CORE && !running) ? DROP : owner;
   endfunction
 
-  logic [1:0] fresh;
+  // owner that a frame start on each stream gets in this cycle, chosen in the cycle before
+  logic [1:0] ref_start_owner_q;
+  logic [1:0] tile_start_owner_q;
+  logic [1:0] ref_start_owner;
+  logic [1:0] tile_start_owner;
   logic       ref_start;
   logic       tile_start;
 
-  assign fresh      = (core_frames && core_running) ? CORE : EDGE;
-  assign ref_start  = ref_transfer & ref_sof;
-  assign tile_start = tile_transfer & tile_sof;
+  assign ref_start_owner  = settle(ref_start_owner_q, core_running);
+  assign tile_start_owner = settle(tile_start_owner_q, core_running);
+  assign ref_start        = ref_transfer & ref_sof;
+  assign tile_start       = tile_transfer & tile_sof;
 
   // owners chosen by the stream that started a frame first, for the other stream
   logic [1:0][1:0] pending;
@@ -67,74 +78,106 @@ module me_ownership (
   logic [1:0]      pending_count;
   logic [1:0]      pending_count_next;
   logic            pending_for_tile;
-  logic [1:0]      pending_head;
+  logic            pending_for_tile_next;
   logic            ref_pops;
   logic            tile_pops;
   logic            ref_opens;
   logic            tile_opens;
 
-  assign pending_head = settle(pending[0], core_running);
-  assign ref_pops     = ref_start && pending_count != 2'd0 && !pending_for_tile;
-  assign tile_pops    = tile_start && pending_count != 2'd0 && pending_for_tile;
-  assign ref_opens    = ref_start && !ref_pops && !(tile_start && !tile_pops);
-  assign tile_opens   = tile_start && !tile_pops && !(ref_start && !ref_pops);
+  assign ref_pops   = ref_start && pending_count != 2'd0 && !pending_for_tile;
+  assign tile_pops  = tile_start && pending_count != 2'd0 && pending_for_tile;
+  assign ref_opens  = ref_start && !ref_pops && !(tile_start && !tile_pops);
+  assign tile_opens = tile_start && !tile_pops && !(ref_start && !ref_pops);
 
   always_comb begin
-    pending_next[0]    = settle(pending[0], core_running);
-    pending_next[1]    = settle(pending[1], core_running);
-    pending_count_next = pending_count;
+    pending_next          = {settle(pending[1], core_running), settle(pending[0], core_running)};
+    pending_count_next    = pending_count;
+    pending_for_tile_next = pending_for_tile;
     if (ref_pops || tile_pops) begin
       pending_next[0]    = settle(pending[1], core_running);
       pending_count_next = pending_count - 2'd1;
     end
     if ((ref_opens || tile_opens) && pending_count_next != 2'd2) begin
-      pending_next[pending_count_next[0]] = fresh;
+      pending_next[pending_count_next[0]] = ref_opens ? ref_start_owner : tile_start_owner;
       pending_count_next = pending_count_next + 2'd1;
     end
+    if (ref_opens || tile_opens) begin
+      pending_for_tile_next = ref_opens;
+    end
   end
+
+  // start owners for the next cycle
+  logic [1:0] fresh_next;
+  logic       queued_next;
+  logic [1:0] ref_start_owner_next;
+  logic [1:0] tile_start_owner_next;
+
+  assign fresh_next            = core_frames_next ? CORE : EDGE;
+  assign queued_next           = pending_count_next != 2'd0;
+  assign ref_start_owner_next  = (queued_next && !pending_for_tile_next) ? pending_next[0] : fresh_next;
+  assign tile_start_owner_next = (queued_next && pending_for_tile_next) ? pending_next[0] : fresh_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending          <= '0;
-      pending_count    <= '0;
-      pending_for_tile <= 1'b0;
+      pending            <= '0;
+      pending_count      <= '0;
+      pending_for_tile   <= 1'b0;
+      ref_start_owner_q  <= EDGE;
+      tile_start_owner_q <= EDGE;
     end else begin
-      pending       <= pending_next;
-      pending_count <= pending_count_next;
-      if (ref_opens || tile_opens) begin
-        pending_for_tile <= ref_opens;
-      end
+      pending            <= pending_next;
+      pending_count      <= pending_count_next;
+      pending_for_tile   <= pending_for_tile_next;
+      ref_start_owner_q  <= ref_start_owner_next;
+      tile_start_owner_q <= tile_start_owner_next;
     end
   end
 
-  // owner of the word at the pins now and of the words after it
+  // owner of the registered word and of the words after it
   logic [1:0] ref_owner_q;
   logic [1:0] tile_owner_q;
   logic [1:0] ref_owner;
   logic [1:0] tile_owner;
 
-  assign ref_owner  = ref_start ? (ref_pops ? pending_head : fresh) : settle(ref_owner_q, core_running);
-  assign tile_owner = tile_start ? (tile_pops ? pending_head : fresh) : settle(tile_owner_q, core_running);
+  assign ref_owner  = ref_start ? ref_start_owner : settle(ref_owner_q, core_running);
+  assign tile_owner = tile_start ? tile_start_owner : settle(tile_owner_q, core_running);
+
+  // the core's valid is a select between registers, for the core's short input budget.
+  // it leaves out core_running, whose fall comes with the stop of the partition clock
+  // or with its reset.
+  logic ref_start_core;
+  logic tile_start_core;
+  logic ref_continue_core;
+  logic tile_continue_core;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ref_owner_q  <= DROP;
-      tile_owner_q <= DROP;
+      ref_owner_q        <= DROP;
+      tile_owner_q       <= DROP;
+      ref_start_core     <= 1'b0;
+      tile_start_core    <= 1'b0;
+      ref_continue_core  <= 1'b0;
+      tile_continue_core <= 1'b0;
     end else begin
-      ref_owner_q  <= ref_owner;
-      tile_owner_q <= tile_owner;
+      ref_owner_q        <= ref_owner;
+      tile_owner_q       <= tile_owner;
+      ref_start_core     <= ref_in_flight & ref_start_owner_next == CORE;
+      tile_start_core    <= tile_in_flight & tile_start_owner_next == CORE;
+      ref_continue_core  <= ref_in_flight & ref_owner == CORE;
+      tile_continue_core <= tile_in_flight & tile_owner == CORE;
     end
   end
 
-  assign ref_to_core  = ref_transfer & ref_owner == CORE;
+  assign ref_to_core  = ref_valid & (ref_sof ? ref_start_core : ref_continue_core);
   assign ref_to_edge  = ref_transfer & ref_owner == EDGE;
-  assign tile_to_core = tile_transfer & tile_owner == CORE;
+  assign tile_to_core = tile_valid & (tile_sof ? tile_start_core : tile_continue_core);
   assign tile_to_edge = tile_transfer & tile_owner == EDGE;
   assign tile_owned   = tile_owner != DROP;
 
   // ready for the next word: its owner's, and at a possible frame start also
   // that of each side the new frame could go to; tile last words keep their
-  // spacing across a change of owner
+  // spacing across a change of owner. a word may be at the pins unseen, and a
+  // frame can also start after it when it is the last of its frame.
   logic ref_may_start;
   logic tile_may_start;
   logic ref_core_needed;
@@ -144,8 +187,8 @@ module me_ownership (
   logic ref_edge_ready;
   logic tile_edge_ready;
 
-  assign ref_may_start    = ref_complete | ref_owner == DROP;
-  assign tile_may_start   = tile_complete | tile_owner == DROP;
+  assign ref_may_start    = ref_complete | ref_owner == DROP | (ref_in_flight & ref_final);
+  assign tile_may_start   = tile_complete | tile_owner == DROP | (tile_in_flight & tile_final);
   assign ref_core_needed  = ref_owner == CORE | (ref_may_start & core_running);
   assign tile_core_needed = tile_owner == CORE | (tile_may_start & core_running);
   assign ref_edge_needed  = ref_owner != CORE | ref_may_start;

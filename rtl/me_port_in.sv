@@ -8,33 +8,34 @@ module me_port_in (
   output logic        pin_ready,
 
   input  logic        ready,
-  input  logic        to_core,
-  output logic        transfer,
+  output logic        in_flight,
 
-  output logic        core_valid,
-  output logic [31:0] core_data,
-  output logic        core_sof
+  output logic        valid,
+  output logic        transfer,
+  output logic [31:0] data,
+  output logic        sof
 );
 
-  logic core_take;
+  logic presented;
 
-  assign transfer  = pin_valid & pin_ready;
-  assign core_take = transfer & to_core;
-
+  // the pins go straight into registers, so a transfer is known one cycle after it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_ready  <= 1'b0;
-      core_valid <= 1'b0;
-      core_data  <= '0;
-      core_sof   <= 1'b0;
+      valid     <= 1'b0;
+      data      <= '0;
+      sof       <= 1'b0;
+      presented <= 1'b0;
+      pin_ready <= 1'b0;
     end else begin
-      pin_ready  <= ready;
-      core_valid <= core_take;
-      if (core_take) begin
-        core_data <= pin_data;
-        core_sof  <= pin_sof;
-      end
+      valid     <= pin_valid;
+      data      <= pin_data;
+      sof       <= pin_sof;
+      presented <= pin_ready;
+      pin_ready <= ready;
     end
   end
+
+  assign transfer  = valid & presented;
+  assign in_flight = pin_ready;
 
 endmodule

@@ -27,6 +27,8 @@ module me_port_out (
   logic        in_take;
 
   // the producers see a registered ready, so a word taken while the pin stalls waits in the skid
+  // mv_ready enables the output register directly. a registered copy would come a cycle
+  // after the transfer that the register must follow, and the word would be sent twice.
   assign in_ready = ~skid_valid;
   assign out_free = ~mv_valid | mv_ready;
   assign in_take  = in_valid & in_ready;

@@ -18,7 +18,7 @@ module me_sequencer (
   output logic       core_rst_n,
   output logic       clamp_pass,
   output logic       core_running,
-  output logic       core_frames
+  output logic       core_frames_next
 );
 
   localparam logic [1:0] OFF   = 2'd0;
@@ -62,10 +62,8 @@ module me_sequencer (
       count         <= '0;
       power_fault   <= 1'b0;
       reached       <= 1'b0;
-      core_frames   <= 1'b0;
     end else begin
-      reached     <= 1'b0;
-      core_frames <= state == ON;
+      reached <= 1'b0;
 
       if (to_off) begin
         state         <= OFF;
@@ -136,5 +134,8 @@ module me_sequencer (
   assign clamp_pass   = pass | test_mode;
   assign core_rst_n   = test_mode ? rst_n : release_reset;
   assign core_running = pass;
+
+  // frames that start in the next cycle go to the core, which is then still running
+  assign core_frames_next = state == ON & ~to_off;
 
 endmodule

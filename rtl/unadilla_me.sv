@@ -161,29 +161,29 @@ module unadilla_me (
   logic       core_rst_n;
   logic       clamp_pass;
   logic       core_running;
-  logic       core_frames;
+  logic       core_frames_next;
   logic       core_clk;
   logic       streams_passed;
   logic       core_busy;
 
   me_sequencer u_sequencer (
-    .clk            (clk),
-    .rst_n          (clk_rst_n),
-    .test_mode      (test_mode),
-    .power_request  (cfg_power_request),
-    .vdd_me_good    (vdd_me_good),
-    .core_busy      (core_busy),
-    .streams_passed (streams_passed),
-    .state          (power_state),
-    .good           (good),
-    .power_fault    (power_fault),
-    .reached        (reached),
-    .vdd_me_req     (vdd_me_req),
-    .clock_enable   (clock_enable),
-    .core_rst_n     (core_rst_n),
-    .clamp_pass     (clamp_pass),
-    .core_running   (core_running),
-    .core_frames    (core_frames)
+    .clk              (clk),
+    .rst_n            (clk_rst_n),
+    .test_mode        (test_mode),
+    .power_request    (cfg_power_request),
+    .vdd_me_good      (vdd_me_good),
+    .core_busy        (core_busy),
+    .streams_passed   (streams_passed),
+    .state            (power_state),
+    .good             (good),
+    .power_fault      (power_fault),
+    .reached          (reached),
+    .vdd_me_req       (vdd_me_req),
+    .clock_enable     (clock_enable),
+    .core_rst_n       (core_rst_n),
+    .clamp_pass       (clamp_pass),
+    .core_running     (core_running),
+    .core_frames_next (core_frames_next)
   );
 
   me_clock_gate u_clock_gate (
@@ -195,49 +195,51 @@ module unadilla_me (
 
   // input ports
   logic        ref_ready_next;
+  logic        ref_in_flight;
+  logic        ref_word_valid;
   logic        ref_transfer;
+  logic [31:0] ref_word;
+  logic        ref_word_sof;
   logic        ref_to_core;
   logic        ref_to_edge;
-  logic        core_ref_valid;
-  logic [31:0] core_ref_data;
-  logic        core_ref_sof;
   logic        tile_ready_next;
+  logic        tile_in_flight;
+  logic        tile_word_valid;
   logic        tile_transfer;
+  logic [31:0] tile_word;
+  logic        tile_word_sof;
   logic        tile_to_core;
   logic        tile_to_edge;
   logic        tile_owned;
-  logic        core_tile_valid;
-  logic [31:0] core_tile_data;
-  logic        core_tile_sof;
 
   me_port_in u_ref_in (
-    .clk        (clk),
-    .rst_n      (clk_rst_n),
-    .pin_valid  (ref_valid),
-    .pin_data   (ref_data),
-    .pin_sof    (ref_sof),
-    .pin_ready  (ref_ready),
-    .ready      (ref_ready_next),
-    .to_core    (ref_to_core),
-    .transfer   (ref_transfer),
-    .core_valid (core_ref_valid),
-    .core_data  (core_ref_data),
-    .core_sof   (core_ref_sof)
+    .clk       (clk),
+    .rst_n     (clk_rst_n),
+    .pin_valid (ref_valid),
+    .pin_data  (ref_data),
+    .pin_sof   (ref_sof),
+    .pin_ready (ref_ready),
+    .ready     (ref_ready_next),
+    .in_flight (ref_in_flight),
+    .valid     (ref_word_valid),
+    .transfer  (ref_transfer),
+    .data      (ref_word),
+    .sof       (ref_word_sof)
   );
 
   me_port_in u_tile_in (
-    .clk        (clk),
-    .rst_n      (clk_rst_n),
-    .pin_valid  (tile_valid),
-    .pin_data   (tile_data),
-    .pin_sof    (tile_sof),
-    .pin_ready  (tile_ready),
-    .ready      (tile_ready_next),
-    .to_core    (tile_to_core),
-    .transfer   (tile_transfer),
-    .core_valid (core_tile_valid),
-    .core_data  (core_tile_data),
-    .core_sof   (core_tile_sof)
+    .clk       (clk),
+    .rst_n     (clk_rst_n),
+    .pin_valid (tile_valid),
+    .pin_data  (tile_data),
+    .pin_sof   (tile_sof),
+    .pin_ready (tile_ready),
+    .ready     (tile_ready_next),
+    .in_flight (tile_in_flight),
+    .valid     (tile_word_valid),
+    .transfer  (tile_transfer),
+    .data      (tile_word),
+    .sof       (tile_word_sof)
   );
 
   // core outputs, clamped
@@ -269,10 +271,14 @@ module unadilla_me (
 
   // ownership and vector merge
   logic        ref_complete;
+  logic        ref_final;
+  logic        ref_granted;
   logic        edge_ref_continue;
   logic        edge_ref_start;
   logic        tile_last;
   logic        tile_complete;
+  logic        tile_final;
+  logic        tile_granted;
   logic        edge_tile_continue;
   logic        edge_tile_start;
   logic        tile_spaced;
@@ -291,20 +297,26 @@ module unadilla_me (
     .clk                (clk),
     .rst_n              (clk_rst_n),
     .core_running       (core_running),
-    .core_frames        (core_frames),
+    .core_frames_next   (core_frames_next),
+    .ref_valid          (ref_word_valid),
     .ref_transfer       (ref_transfer),
-    .ref_sof            (ref_sof),
+    .ref_sof            (ref_word_sof),
+    .ref_in_flight      (ref_in_flight),
     .ref_complete       (ref_complete),
+    .ref_final          (ref_final),
     .core_ref_ready     (core_ref_ready),
     .edge_ref_continue  (edge_ref_continue),
     .edge_ref_start     (edge_ref_start),
     .ref_to_core        (ref_to_core),
     .ref_to_edge        (ref_to_edge),
-    .ref_ready          (ref_ready_next),
+    .ref_ready          (ref_granted),
+    .tile_valid         (tile_word_valid),
     .tile_transfer      (tile_transfer),
-    .tile_sof           (tile_sof),
+    .tile_sof           (tile_word_sof),
+    .tile_in_flight     (tile_in_flight),
     .tile_last          (tile_last),
     .tile_complete      (tile_complete),
+    .tile_final         (tile_final),
     .core_tile_ready    (core_tile_ready),
     .edge_tile_continue (edge_tile_continue),
     .edge_tile_start    (edge_tile_start),
@@ -312,7 +324,7 @@ module unadilla_me (
     .tile_to_core       (tile_to_core),
     .tile_to_edge       (tile_to_edge),
     .tile_owned         (tile_owned),
-    .tile_ready         (tile_ready_next),
+    .tile_ready         (tile_granted),
     .core_mv_valid      (core_mv_valid),
     .core_mv_data       (core_mv_data),
     .core_mv_ready      (core_mv_ready),
@@ -340,17 +352,20 @@ module unadilla_me (
     .mv_ready_seen       (mv_ready_seen),
     .vectors_owed        (vectors_owed),
     .ref_transfer        (ref_transfer),
-    .ref_sof             (ref_sof),
+    .ref_sof             (ref_word_sof),
     .ref_to_edge         (ref_to_edge),
     .ref_complete        (ref_complete),
+    .ref_final           (ref_final),
     .ref_continue_ready  (edge_ref_continue),
     .ref_start_ready     (edge_ref_start),
     .tile_transfer       (tile_transfer),
-    .tile_sof            (tile_sof),
+    .tile_sof            (tile_word_sof),
+    .tile_in_flight      (tile_in_flight),
     .tile_to_edge        (tile_to_edge),
     .tile_owned          (tile_owned),
     .tile_last           (tile_last),
     .tile_complete       (tile_complete),
+    .tile_final          (tile_final),
     .tile_continue_ready (edge_tile_continue),
     .tile_start_ready    (edge_tile_start),
     .tile_spaced         (tile_spaced),
@@ -382,18 +397,31 @@ module unadilla_me (
   );
 
   // bist start only in ON with no frame in progress
+  // a request holds both streams for four cycles, so that no word is in flight when the
+  // start is decided and none reaches the core before its ready falls with bist_busy
+  logic bist_armed;
   logic bist_start;
+  logic bist_started;
   logic bist_done_seen;
+  logic stream_hold;
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
+      bist_armed     <= 1'b0;
       bist_start     <= 1'b0;
+      bist_started   <= 1'b0;
       bist_done_seen <= 1'b0;
     end else begin
-      bist_start     <= bist_pulse & power_state == ON & core_running & ~frame_open & ~core_busy;
+      bist_armed     <= bist_pulse;
+      bist_start     <= bist_armed & power_state == ON & core_running & ~frame_open & ~core_busy;
+      bist_started   <= bist_start;
       bist_done_seen <= core_bist_done;
     end
   end
+
+  assign stream_hold     = bist_pulse | bist_armed | bist_start | bist_started;
+  assign ref_ready_next  = ref_granted & ~stream_hold;
+  assign tile_ready_next = tile_granted & ~stream_hold;
 
   // status and events for the registers
   assign status = {core_bist_fail, power_fault, core_active, core_bist_done, core_bist_busy, good, power_state};
@@ -429,13 +457,13 @@ module unadilla_me (
     .bist_busy       (core_bist_busy_raw),
     .bist_done       (core_bist_done_raw),
     .bist_fail       (core_bist_fail_raw),
-    .ref_valid       (core_ref_valid),
-    .ref_data        (core_ref_data),
-    .ref_sof         (core_ref_sof),
+    .ref_valid       (ref_to_core),
+    .ref_data        (ref_word),
+    .ref_sof         (ref_word_sof),
     .ref_ready       (core_ref_ready_raw),
-    .tile_valid      (core_tile_valid),
-    .tile_data       (core_tile_data),
-    .tile_sof        (core_tile_sof),
+    .tile_valid      (tile_to_core),
+    .tile_data       (tile_word),
+    .tile_sof        (tile_word_sof),
     .tile_ready      (core_tile_ready_raw),
     .mv_valid        (core_mv_valid_raw),
     .mv_data         (core_mv_data_raw),
