@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model cases check-cases ci ci-function ci-flow ci-early signoff signoff-core signoff-top lint
+.PHONY: all model cases ci ci-function ci-flow ci-early signoff signoff-core signoff-top lint picture
 
 all: unadilla_me-place
 
@@ -46,3 +46,10 @@ signoff-core:
 
 signoff-top: signoff-core
 	$(SIGNOFF) run signoff/unadilla_me.toml -j $(SIGNOFF_CORES)
+
+# picture of both placed levels, the partition's cells drawn inside the top;
+# doc/layout.png is a copy of it
+picture: $(FLOW_BUILD)/unadilla_me/layout.png
+
+$(FLOW_BUILD)/unadilla_me/layout.png: $(FLOW_BUILD)/unadilla_me/4_place.odb $(FLOW_BUILD)/me_core/4_place.odb flow/picture.py
+	$(FLOW_PYTHON) flow/picture.py $(FLOW_BUILD)/unadilla_me/4_place.def "$(flow_kit_lefs) $(FLOW_BUILD)/me_core/me_core.lef" $@ $(FLOW_BUILD)/me_core/4_place.def

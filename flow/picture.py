@@ -7,6 +7,9 @@ import klayout.lay as lay
 
 definition, lef_list, picture = sys.argv[1:4]
 
+# an optional placed partition is drawn inside each of its instances
+partition = sys.argv[4] if len(sys.argv) > 4 else None
+
 sizes = {}
 for lef in lef_list.split():
     with open(lef) as file:
@@ -29,17 +32,32 @@ cells = drawing.layer(2, 0)
 blocks = drawing.layer(3, 0)
 straps = drawing.layer(4, 0)
 sheet.shapes(die).insert(top.bbox())
-with open(definition) as file:
-    text = file.read()
-units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-for master, x, y, orientation in re.findall(r"^\s*-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components, re.M):
-    width, height = sizes[master]
-    if orientation in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    box = db.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
-    kind = cells if master.startswith("sg13g2_") else blocks
-    sheet.shapes(kind).insert(box)
+def placed_components(path):
+    with open(path) as file:
+        text = file.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design = re.search(r"^DESIGN\s+(\S+)", text, re.M).group(1)
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    pattern = r"^\s*-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
+    for master, x, y, orientation in re.findall(pattern, components, re.M):
+        yield design, master, int(x) / units, int(y) / units, orientation
+
+
+def draw(path, dx=0.0, dy=0.0):
+    for design, master, x, y, orientation in placed_components(path):
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.DBox(dx + x, dy + y, dx + x + width, dy + y + height)
+        if master.startswith("sg13g2_"):
+            sheet.shapes(cells).insert(box)
+        elif partition and master == next(placed_components(partition))[0]:
+            draw(partition, x, y)
+        else:
+            sheet.shapes(blocks).insert(box)
+
+
+draw(definition)
 for layer in placed.layer_indexes():
     if placed.get_info(layer).name == "TopMetal1":
         sheet.shapes(straps).insert(top.shapes(layer))
