@@ -30,7 +30,7 @@ lint:
 ci: model ci-function ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/unadilla_me.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/unadilla_me.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-flow: flow-ci
 

@@ -57,7 +57,7 @@ the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the platform files in
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
 | `make signoff` | the full sign-off of `me_core` and then `unadilla_me` |
 
-`make ci` runs the model checks, `signoff run --only lock,design,bench,mutants`
+`make ci` runs the model checks, `signoff run --only lock,design,bench,mutants,coverage`
 on the top, `me_core` through global placement with its floorplan check
 (`scripts/check_floorplan.py`), and `signoff run --early` on both levels.
 
