@@ -29,7 +29,7 @@ RTL is not frozen.
 | search schedule | at most 216 cycles a block | 213 | `model/schedule.py`, RTL |
 | core clock, slow corner | 8.333 ns, 0.25 ns setup uncertainty, 5% OCV | placed WNS see runs table | `runs/runs.csv` |
 | APB clock | 20 ns, asynchronous | placed, met at the top | `runs/runs.csv` |
-| port budgets | 3.3 ns in (west), 3.8 ns out (east), 9 ns APB | set through the sign-off helper, early sign-off passes | `make ci-early` |
+| port budgets | 3.3 ns in (west), 3.8 ns out (east), 9 ns APB | set with the sign-off command's `at_mean_arrival`, early sign-off passes | `make ci-early` |
 | static IR drop | under 2% at 1.25 times the workload's power | not measured yet | |
 | utilization | 53% over both levels | 61.8% on the trial floorplan | run 005 |
 | cells | estimate 27,000 switched and 4,000 always-on | 78,096 and 2,089 at first synthesis | run 001 |
