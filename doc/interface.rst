@@ -179,17 +179,17 @@ time
 Power states
 ------------
 
-=====  ============  =====================  ==================  ============  ===================================
-state  vdd_me_req    partition clock        partition reset     clamps        streams
-=====  ============  =====================  ==================  ============  ===================================
-OFF    0             stopped                asserted            on            edge stage
-WAKE   1             stopped until          asserted for 16     on            edge stage
+=====  ============  =====================  ==================  ==============  ===================================
+state  vdd_me_req    partition clock        partition reset     clamps          streams
+=====  ============  =====================  ==================  ==============  ===================================
+OFF    0             stopped                asserted            on              edge stage
+WAKE   1             stopped until          asserted for 16     on              edge stage
                      ``vdd_me_good``        cycles of the
                      is synchronized        running clock
-ON     1             running                released            off           the core, from the next frame
-SLEEP  1             running until the      asserted after      off until the  the edge stage, from the next frame
+ON     1             running                released            off             the core, from the next frame
+SLEEP  1             running until the      asserted after      off until the   the edge stage, from the next frame
                      core is empty          the stop            stop
-=====  ============  =====================  ==================  ============  ===================================
+=====  ============  =====================  ==================  ==============  ===================================
 
 The sequencer leaves OFF for WAKE only when ``power_request`` is set and the
 synchronized ``vdd_me_good`` has been seen low since OFF was entered, so a
@@ -250,40 +250,40 @@ transferred at the pins next is allowed by the rules above. The vector output
 is valid/ready towards the top's output register. Every core output passes an
 AND clamp in the top.
 
-==================  =====  =====  =================================================
-port                dir    width  function
-==================  =====  =====  =================================================
-``clk``             in     1      gated partition clock
-``rst_n``           in     1      partition reset from the sequencer
-``test_mode``       in     1      test mode
-``scan_en``         in     1      scan shift enable
-``scan_in``         in     8      scan inputs
-``scan_out``        out    8      scan outputs
-``cfg_blocks_wide`` in     7      frame width in blocks
-``cfg_blocks_high`` in     7      frame height in blocks
-``cfg_threshold``   in     8      LTP threshold
-``cfg_flash_cost``  in     8      flash cost floor per block
-``cfg_flash_luma``  in     8      flash luma floor per block
-``bist_start``      in     1      one-cycle BIST start
-``bist_busy``       out    1      BIST runs
-``bist_done``       out    1      BIST finished, until the next start
-``bist_fail``       out    13     failing macros of the last run
-``ref_valid``       in     1      reference word pushed
-``ref_data``        in     32     reference word
-``ref_sof``         in     1      first word of a frame
-``ref_ready``       out    1      reference credit
-``tile_valid``      in     1      tile word pushed
-``tile_data``       in     32     tile word
-``tile_sof``        in     1      first word of a frame
-``tile_ready``      out    1      tile credit
-``mv_valid``        out    1      vector valid
-``mv_data``         out    32     vector word
-``mv_ready``        in     1      vector ready
-``stat_frame_done`` out    1      frame done strobe
-``stat_flash``      out    1      flash, with the strobe
-``stat_ref_hold``   out    1      reference hold, with the strobe
-``busy``            out    1      a frame is in progress, or a vector or strobe is owed
-==================  =====  =====  =================================================
+====================  =====  =====  =================================================
+port                  dir    width  function
+====================  =====  =====  =================================================
+``clk``               in     1      gated partition clock
+``rst_n``             in     1      partition reset from the sequencer
+``test_mode``         in     1      test mode
+``scan_en``           in     1      scan shift enable
+``scan_in``           in     8      scan inputs
+``scan_out``          out    8      scan outputs
+``cfg_blocks_wide``   in     7      frame width in blocks
+``cfg_blocks_high``   in     7      frame height in blocks
+``cfg_threshold``     in     8      LTP threshold
+``cfg_flash_cost``    in     8      flash cost floor per block
+``cfg_flash_luma``    in     8      flash luma floor per block
+``bist_start``        in     1      one-cycle BIST start
+``bist_busy``         out    1      BIST runs
+``bist_done``         out    1      BIST finished, until the next start
+``bist_fail``         out    13     failing macros of the last run
+``ref_valid``         in     1      reference word pushed
+``ref_data``          in     32     reference word
+``ref_sof``           in     1      first word of a frame
+``ref_ready``         out    1      reference credit
+``tile_valid``        in     1      tile word pushed
+``tile_data``         in     32     tile word
+``tile_sof``          in     1      first word of a frame
+``tile_ready``        out    1      tile credit
+``mv_valid``          out    1      vector valid
+``mv_data``           out    32     vector word
+``mv_ready``          in     1      vector ready
+``stat_frame_done``   out    1      frame done strobe
+``stat_flash``        out    1      flash, with the strobe
+``stat_ref_hold``     out    1      reference hold, with the strobe
+``busy``              out    1      a frame is in progress, or a vector or strobe is owed
+====================  =====  =====  =================================================
 
 The core's output register adds one cycle to the vector and the strobe, so the
 core raises ``mv_valid`` 698 cycles after the cycle in which it is presented

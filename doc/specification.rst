@@ -225,21 +225,25 @@ Micro-architecture of me_core
 Units
 ~~~~~
 
-==================  ===================================================================
-unit                function
-==================  ===================================================================
-``me_ref_encoder``  decimates and codes reference columns, writes the three rings
-``me_tile_encoder`` decimates and codes tiles, writes the tile buffer being filled
-``me_admission``    credit flow control of both streams, last-word rule, ring gating
-``me_scheduler``    runs the coarse, half and fine passes of one block in series
-``me_lane_row``     18 lanes with their row register and cost registers
-``me_select``       least-cost winner with the tie rule
-``me_candidates``   coarse winner, left neighbor, temporal candidate, clamps
-``me_vector_field`` reads and writes the previous vector field in place
-``me_flash``        flash classifier and the frame-done strobe
-``me_output``       three vector slots and their release times
-``me_bist``         march test of all 13 macros through their BIST ports
-==================  ===================================================================
+====================  =================================================================
+unit                  function
+====================  =================================================================
+``me_intake``         intake side of the partition, holding the units below it
+``me_admission``      credit flow control of both streams, last-word rule, ring gating
+``me_ref_encoder``    decimates and codes reference columns, writes the three rings
+``me_tile_encoder``   decimates and codes tiles, writes the tile buffer being filled
+``me_write_queue``    half and quarter code writes that wait for a free port
+``me_search``         search side of the partition, holding the units below it
+``me_scheduler``      runs the coarse, half and fine passes of one block in series
+``me_window``         stages reference and current codes onto the lane rows' buses
+``me_lane_row``       18 lanes with their row register and cost registers
+``me_select``         least-cost winner with the tie rule
+``me_candidates``     coarse winner, left neighbor, temporal candidate, clamps
+``me_vector_field``   reads and writes the previous vector field in place
+``me_flash``          flash classifier and the frame-done strobe
+``me_output``         three vector slots and their release times
+``me_bist``           march test of all 13 macros through their BIST ports
+====================  =================================================================
 
 Lane array
 ~~~~~~~~~~
@@ -258,14 +262,14 @@ The passes of a block run in series, so the half pass of block ``n`` always
 finds the final vector of block ``n-1``. Cycles count from ``block_start``,
 which comes 6 cycles after the tile's last word reaches the core.
 
-=======================================================  ==========  ==========  ==============
-step                                                     lanes busy  reads       winner ready
-=======================================================  ==========  ==========  ==============
-coarse, 12 quarter rows, 4 codes a cycle from both ports  52          1 to 48     58
-half, 3 candidates on 3 lane rows, 6 cycles a row         54          57 to 116   128
-fine, 18 rows of 4 quarters, 4 cycles a row               36          131 to 202  212
-vector in the output stage                                                        213
-=======================================================  ==========  ==========  ==============
+=========================================================  ==========  ==========  ============
+step                                                       lanes busy  reads       winner ready
+=========================================================  ==========  ==========  ============
+coarse, 12 quarter rows, 4 codes a cycle from both ports   52          1 to 48     58
+half, 3 candidates on 3 lane rows, 6 cycles a row          54          57 to 116   128
+fine, 18 rows of 4 quarters, 4 cycles a row                36          131 to 202  212
+vector in the output stage                                                         213
+=========================================================  ==========  ==========  ============
 
 In the coarse pass one quarter reference row is loaded into every row
 register at once, and lane row ``k`` serves the dy indices ``k``, ``k+4`` and
