@@ -9,6 +9,7 @@ all: unadilla_me-place
 
 include tb/bench.mk
 include flow/flow.mk
+include tests/sim/sim.mk
 
 # reference model and cycle model
 model:
