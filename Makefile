@@ -19,12 +19,23 @@ model:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# lint of the rtl against the kit's models; only findings in rtl/ count, and
+# unused signals (tied-off scan outputs, spare bits of wide buses) are allowed
+LINT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+LINT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module unadilla_me \
-	  $$(grep -o 'rtl/[A-Za-z0-9_]*\.sv' design.json) \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+	verilator --lint-only -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module unadilla_me \
+	  $$(grep -o 'rtl/[A-Za-z0-9_]*\.sv' design.json | sort -u) \
+	  $(LINT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(LINT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(LINT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(LINT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	  $(LINT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(LINT_CELLS)/sg13g2_udp.v $(LINT_CELLS)/sg13g2_stdcell.v \
+	  > build/lint.log 2>&1 || { tail -20 build/lint.log; echo "lint: verilator failed"; exit 1; }
+	@if grep -E '^%(Warning|Error)' build/lint.log | grep -q 'rtl/'; then \
+	  grep -E -A3 '^%(Warning|Error)' build/lint.log | grep -A3 'rtl/'; echo "lint: findings in rtl/"; exit 1; \
+	else \
+	  echo "lint: no findings in rtl/"; \
+	fi
 
 # continuous integration: lock, design and bench with mutants, the partition
 # through global placement, early sign-off of both levels, floorplan checks
