@@ -25,6 +25,7 @@ LINT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LINT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 lint:
+	@mkdir -p build
 	verilator --lint-only -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module unadilla_me \
 	  $$(grep -o 'rtl/[A-Za-z0-9_]*\.sv' design.json | sort -u) \
 	  $(LINT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(LINT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
