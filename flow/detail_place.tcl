@@ -1,28 +1,46 @@
 source flow/load.tcl
 
-read_db $out/4_1_global.odb
+read_db $out/4_2_resize.odb
 read_timing_views slow
 read_sdc $sdc_func
 source $rc_setup
 set_dont_use $dont_use
 
-# electrical repair on placed wires
-# scan_en and test_mode are constant in both modes, and repair_design leaves constant
-# nets alone, so their fanout is repaired with the case analysis lifted. a second pass on
-# legal positions repairs the slews that the first one leaves at the SRAM pins.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# repair_timing strings rebuffer cells one behind another on side branches and later
+# finds them on critical paths; a rebuffer whose only load is another rebuffer is removed.
+# remove_buffers without names would strip every buffer, so an empty list is skipped.
+proc remove_rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $loads] == 1 && [string match *rebuffer* [lindex $loads 0]]} {
+      lappend names [$inst getName]
+    }
+  }
+  puts "rebuffers in chains: [llength $names]"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}
+
+# setup repair, again after legalization has moved the new cells
 estimate_parasitics -placement
-repair_design
-repair_tie_fanout -separation 5.0 [lindex $tie_high 0]/[lindex $tie_high 1]
-repair_tie_fanout -separation 5.0 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+remove_rebuffer_chains
 detailed_placement
 
 estimate_parasitics -placement
-repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+remove_rebuffer_chains
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-read_sdc $sdc_func
 
 # slow-corner timing with wire estimates
 estimate_parasitics -placement

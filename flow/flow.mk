@@ -53,11 +53,15 @@ $(call flow_stamp,$(1),3_pdn,power grid,$(FLOW_BUILD)/$(1)/2_floorplan.odb flow/
 $(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/3_pdn.inputs
 	$(call flow_run,$(1),3_pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
 
-$(call flow_stamp,$(1),4_1_global,placement|constraints|floorplan,$(FLOW_BUILD)/$(1)/3_pdn.odb flow/global_place.tcl flow/checks.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(call flow_stamp,$(1),4_1_global,placement|constraints|floorplan|pins,$(FLOW_BUILD)/$(1)/3_pdn.odb flow/global_place.tcl flow/checks.tcl $(flow_common) $$(flow_$(1)_sdc))
 $(FLOW_BUILD)/$(1)/4_1_global.odb: $(FLOW_BUILD)/$(1)/4_1_global.inputs
 	$(call flow_run,$(1),4_1_global,$(FLOW_OPENROAD) flow/global_place.tcl)
 
-$(call flow_stamp,$(1),4_place,placement|constraints,$(FLOW_BUILD)/$(1)/4_1_global.odb flow/detail_place.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(call flow_stamp,$(1),4_2_resize,placement|constraints,$(FLOW_BUILD)/$(1)/4_1_global.odb flow/resize.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(FLOW_BUILD)/$(1)/4_2_resize.odb: $(FLOW_BUILD)/$(1)/4_2_resize.inputs
+	$(call flow_run,$(1),4_2_resize,$(FLOW_OPENROAD) flow/resize.tcl)
+
+$(call flow_stamp,$(1),4_place,placement|constraints,$(FLOW_BUILD)/$(1)/4_2_resize.odb flow/detail_place.tcl $(flow_common) $$(flow_$(1)_sdc))
 $(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.inputs
 	$(call flow_run,$(1),4_place,$(FLOW_OPENROAD) flow/detail_place.tcl)
 
@@ -69,11 +73,12 @@ $(FLOW_BUILD)/$(1)/floorplan.check: $(FLOW_BUILD)/$(1)/4_place.odb scripts/check
 	@mv $$@.new $$@
 	@cat $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global $(1)-place $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global $(1)-resize $(1)-place $(1)-check
 $(1)-synth: $(FLOW_BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(FLOW_BUILD)/$(1)/2_floorplan.odb
 $(1)-pdn: $(FLOW_BUILD)/$(1)/3_pdn.odb
 $(1)-global: $(FLOW_BUILD)/$(1)/4_1_global.odb
+$(1)-resize: $(FLOW_BUILD)/$(1)/4_2_resize.odb
 $(1)-place: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_BUILD)/$(1)/4_place.png
 $(1)-check: $(FLOW_BUILD)/$(1)/floorplan.check
 endef

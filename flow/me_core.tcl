@@ -4,11 +4,13 @@ set clock_period 8.333
 set black_boxes {}
 # the specification's units keep their hierarchy. modules below them are flattened, so
 # that constants from a unit reach into them: lanes that a lane row never enables then
-# lose their registers instead of keeping clock gates that are tied off.
+# lose their registers instead of keeping clock gates that are tied off. the unit reset
+# synchronizers are kept as well, since flattened they merge into one flop that drives
+# every unit's reset tree.
 set kept_modules {
   me_intake me_ref_encoder me_tile_encoder me_admission
   me_search me_scheduler me_window me_lane_row me_select me_candidates me_vector_field me_flash me_output
-  me_bist
+  me_bist me_reset_sync
 }
 set clock_gate_min_registers 8
 
@@ -59,6 +61,9 @@ set sram_strap_offset 5.0
 # placement
 set place_density 0.62
 set place_timing_driven -timing_driven
+set max_wire_length 500
+set slew_margin 60
+set setup_margin 0.2
 
 # scan
 set scan_stitched 0

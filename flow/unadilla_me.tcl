@@ -55,6 +55,9 @@ set strap_pitch 50.4
 # placement
 set place_density 0.55
 set place_timing_driven -timing_driven
+set max_wire_length 500
+set slew_margin 60
+set setup_margin 0.2
 
 # scan
 set scan_stitched 0

@@ -226,24 +226,29 @@ module me_admission #(
     end
   end
 
-  logic       ref_grant;
-  logic [4:0] ref_half_need;
-  logic [4:0] ref_quarter_need;
+  // the grant is worked out for both values of ref_take, which comes late from the port
+  logic [1:0] ref_ready_for;
 
   always_comb begin
-    logic [2:0] top;
-    top              = 3'(ref_take) + 3'(ref_flight);
-    ref_grant        = 1'b1;
-    ref_half_need    = '0;
-    ref_quarter_need = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (3'(k) <= top) begin
-        ref_half_need    = ref_half_need + 5'(ref_half[k]);
-        ref_quarter_need = ref_quarter_need + 5'(ref_quarter[k]);
-        if ((k >= 32'(ref_take)) && !ref_allowed[k]) begin
-          ref_grant = 1'b0;
+    for (int take = 0; take < 2; take++) begin
+      logic [2:0] top;
+      logic       grant;
+      logic [4:0] half_need;
+      logic [4:0] quarter_need;
+      top          = 3'(take) + 3'(ref_flight);
+      grant        = 1'b1;
+      half_need    = '0;
+      quarter_need = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (3'(k) <= top) begin
+          half_need    = half_need + 5'(ref_half[k]);
+          quarter_need = quarter_need + 5'(ref_quarter[k]);
+          if ((k >= take) && !ref_allowed[k]) begin
+            grant = 1'b0;
+          end
         end
       end
+      ref_ready_for[take] = mv_ready && !bist_busy && grant && (half_need <= half_room) && (quarter_need <= quarter_room);
     end
   end
 
@@ -252,8 +257,7 @@ module me_admission #(
       ref_ready      <= 1'b0;
       ref_ready_last <= 1'b0;
     end else begin
-      ref_ready      <= mv_ready && !bist_busy && ref_grant
-                     && (ref_half_need <= half_room) && (ref_quarter_need <= quarter_room);
+      ref_ready      <= ref_ready_for[ref_take];
       ref_ready_last <= ref_ready;
     end
   end
@@ -344,18 +348,21 @@ module me_admission #(
     end
   end
 
-  logic       tile_grant;
+  // the grant is worked out for both values of tile_take, like the reference grant
+  logic [1:0] tile_grant;
   logic [1:0] tile_flight;
 
   assign tile_flight = 2'(tile_ready) + 2'(tile_ready_last);
 
   always_comb begin
-    logic [2:0] top;
-    top        = 3'(tile_take) + 3'(tile_flight);
-    tile_grant = (top + 3'd1 <= skid_room);
-    for (int k = 0; k < 4; k++) begin
-      if ((3'(k) <= top) && (k >= 32'(tile_take)) && !tile_allowed[k]) begin
-        tile_grant = 1'b0;
+    for (int take = 0; take < 2; take++) begin
+      logic [2:0] top;
+      top              = 3'(take) + 3'(tile_flight);
+      tile_grant[take] = (top + 3'd1 <= skid_room);
+      for (int k = 0; k < 4; k++) begin
+        if ((3'(k) <= top) && (k >= take) && !tile_allowed[k]) begin
+          tile_grant[take] = 1'b0;
+        end
       end
     end
   end
@@ -365,7 +372,7 @@ module me_admission #(
       tile_ready      <= 1'b0;
       tile_ready_last <= 1'b0;
     end else begin
-      tile_ready      <= mv_ready && !bist_busy && tile_grant;
+      tile_ready      <= mv_ready && !bist_busy && tile_grant[tile_take];
       tile_ready_last <= tile_ready;
     end
   end

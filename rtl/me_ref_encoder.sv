@@ -49,13 +49,24 @@ module me_ref_encoder #(
   logic        s0_quarter_write;
   logic [10:0] step_line;
   logic [3:0]  step_index;
-  logic [10:0] load_line;
+  logic        step_full;
+  logic        step_half_write;
+  logic        step_quarter_write;
+  logic        restart;
+  logic        row_done;
   logic        flushing;
   logic        flush_issue;
 
   assign step_index = (s0_index == 4'd13) ? 4'd0 : s0_index + 4'd1;
   assign step_line  = (s0_index == 4'd13) ? s0_line + 11'd1 : s0_line;
-  assign load_line  = (word_valid && word_first) ? 11'd0 : step_line;
+
+  // line roles of the next line are decided before word_valid, which comes late from the port;
+  // a restarted line is line 0, which has none of them
+  assign step_full          = (step_line != 11'd0) && (step_line <= last_column + 11'd1);
+  assign step_half_write    = step_line[0] && (step_line >= 11'd3) && (step_line <= last_column + 11'd2);
+  assign step_quarter_write = (step_line[1:0] == 2'd3) && (step_line >= 11'd7);
+  assign restart            = word_valid && word_first;
+  assign row_done           = !word_first && (step_line == last_column) && (step_index == 4'd13);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,13 +85,13 @@ module me_ref_encoder #(
         s0_word <= word;
       end
       if (word_valid || flush_issue) begin
-        s0_line          <= load_line;
-        s0_index         <= (word_valid && word_first) ? 4'd0 : step_index;
+        s0_line          <= restart ? 11'd0 : step_line;
+        s0_index         <= restart ? 4'd0 : step_index;
         s0_repeat        <= !word_valid;
         s0_edge          <= word_valid && (word_first || (s0_edge && (s0_index != 4'd13)));
-        s0_full          <= (load_line != 11'd0) && (load_line <= last_column + 11'd1);
-        s0_half_write    <= load_line[0] && (load_line >= 11'd3) && (load_line <= last_column + 11'd2);
-        s0_quarter_write <= (load_line[1:0] == 2'd3) && (load_line >= 11'd7);
+        s0_full          <= !restart && step_full;
+        s0_half_write    <= !restart && step_half_write;
+        s0_quarter_write <= !restart && step_quarter_write;
       end
     end
   end
@@ -102,7 +113,7 @@ module me_ref_encoder #(
     if (!rst_n) begin
       flushing <= 1'b0;
       copy     <= '0;
-    end else if (word_valid && !word_first && (step_line == last_column) && (step_index == 4'd13)) begin
+    end else if (word_valid && row_done) begin
       flushing <= 1'b1;
       copy     <= '0;
     end else if (flush_issue && (step_index == 4'd13)) begin

@@ -16,6 +16,7 @@ module me_scheduler (
   output logic                  claim_half,
   output logic                  claim_quarter,
   output logic [1:0]            pass,
+  output logic [1:0]            pass_next,
   output logic                  vector_read,
   output logic                  fill,
 
@@ -40,16 +41,16 @@ module me_scheduler (
   output logic [1:0]            tile_a_word,
   output logic                  tile_b_valid,
   output logic [1:0]            tile_b_word,
-  output logic                  advance,
+  output logic                  advance_next,
 
   output logic                  load,
   output logic                  shift,
-  output logic                  step,
-  output logic [1:0]            step_code,
+  output logic                  step_next,
+  output logic [1:0]            step_code_next,
   output logic [3:0]            group_enable,
   output logic [3:0]            group_first,
 
-  output logic                  form,
+  output logic                  form_next,
   output logic                  form_first,
   output logic                  form_last,
   output logic [1:0]            coarse_row,
@@ -131,6 +132,7 @@ module me_scheduler (
   end
 
   // pass events
+  logic       form;
   logic       group_done;
   logic       group_done_first;
   logic       group_done_last;
@@ -158,13 +160,18 @@ module me_scheduler (
       end else if (search_done) begin
         busy <= 1'b0;
       end
-      if (block_start) begin
-        pass <= PASS_COARSE;
-      end else if (half_start) begin
-        pass <= PASS_HALF;
-      end else if (fine_start) begin
-        pass <= PASS_FINE;
-      end
+      pass <= pass_next;
+    end
+  end
+
+  always_comb begin
+    pass_next = pass;
+    if (block_start) begin
+      pass_next = PASS_COARSE;
+    end else if (half_start) begin
+      pass_next = PASS_HALF;
+    end else if (fine_start) begin
+      pass_next = PASS_FINE;
     end
   end
 
@@ -181,45 +188,47 @@ module me_scheduler (
   logic [1:0] coarse_cycle;
   logic [3:0] coarse_pair;
   logic [3:0] coarse_first_pair;
+  logic       coarse_run_active;
+  logic [3:0] coarse_run_row;
+  logic [1:0] coarse_run_cycle;
+  logic [3:0] coarse_run_pair;
   logic       coarse_next_active;
-  logic [3:0] coarse_next_row;
   logic [1:0] coarse_next_cycle;
-  logic [3:0] coarse_next_pair;
-  logic [3:0] coarse_next_first_pair;
-  logic [3:0] coarse_second_pair;
+  logic [3:0] coarse_start_pair;
   logic [5:0] coarse_start_sum;
   logic [5:0] coarse_start_slot;
+
+  function automatic logic [3:0] pair_after(input logic [3:0] pair);
+    return pair == 4'd9 ? 4'd0 : pair + 4'd1;
+  endfunction
 
   // the coarse window starts at column 4*bx - 6; the quarter ring base is a multiple of 4, so the slot is even
   assign coarse_start_sum  = 6'(row_base_quarter) + {1'b0, remainder5(block_x), 2'b00} + 6'd14;
   assign coarse_start_slot = coarse_start_sum >= 6'd40 ? coarse_start_sum - 6'd40 : coarse_start_sum >= 6'd20 ? coarse_start_sum - 6'd20 : coarse_start_sum;
+  assign coarse_start_pair = coarse_start_slot[4:1];
 
+  // the sequence without a block start; block_start, whose start pair comes late from block_x,
+  // is selected last, so that the row product of the addresses stays off its path
   always_comb begin
-    coarse_next_active     = coarse_active;
-    coarse_next_row        = coarse_read_row;
-    coarse_next_cycle      = coarse_cycle;
-    coarse_next_pair       = coarse_pair;
-    coarse_next_first_pair = coarse_first_pair;
-    if (block_start) begin
-      coarse_next_active     = 1'b1;
-      coarse_next_row        = '0;
-      coarse_next_cycle      = '0;
-      coarse_next_first_pair = coarse_start_slot[4:1];
-      coarse_next_pair       = coarse_next_first_pair;
-    end else if (coarse_active) begin
+    coarse_run_active = coarse_active;
+    coarse_run_row    = coarse_read_row;
+    coarse_run_cycle  = coarse_cycle;
+    coarse_run_pair   = coarse_pair;
+    if (coarse_active) begin
       if (coarse_cycle == 2'd3) begin
-        coarse_next_active = coarse_read_row != 4'd11;
-        coarse_next_row    = coarse_read_row + 4'd1;
-        coarse_next_cycle  = 2'd0;
-        coarse_next_pair   = coarse_first_pair;
+        coarse_run_active = coarse_read_row != 4'd11;
+        coarse_run_row    = coarse_read_row + 4'd1;
+        coarse_run_cycle  = 2'd0;
+        coarse_run_pair   = coarse_first_pair;
       end else begin
-        coarse_next_cycle = coarse_cycle + 2'd1;
-        coarse_next_pair  = coarse_pair >= 4'd8 ? coarse_pair - 4'd8 : coarse_pair + 4'd2;
+        coarse_run_cycle = coarse_cycle + 2'd1;
+        coarse_run_pair  = coarse_pair >= 4'd8 ? coarse_pair - 4'd8 : coarse_pair + 4'd2;
       end
     end
   end
 
-  assign coarse_second_pair = coarse_next_pair == 4'd9 ? 4'd0 : coarse_next_pair + 4'd1;
+  assign coarse_next_active = block_start || coarse_run_active;
+  assign coarse_next_cycle  = block_start ? 2'd0 : coarse_run_cycle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,23 +244,20 @@ module me_scheduler (
       claim_quarter       <= 1'b0;
     end else begin
       coarse_active     <= coarse_next_active;
-      coarse_read_row   <= coarse_next_row;
+      coarse_read_row   <= block_start ? 4'd0 : coarse_run_row;
       coarse_cycle      <= coarse_next_cycle;
-      coarse_pair       <= coarse_next_pair;
-      coarse_first_pair <= coarse_next_first_pair;
+      coarse_pair       <= block_start ? coarse_start_pair : coarse_run_pair;
+      coarse_first_pair <= block_start ? coarse_start_pair : coarse_first_pair;
       quarter_rd_a_en   <= coarse_next_active;
-      quarter_rd_a_addr <= 8'(coarse_next_row) * 8'd10 + 8'(coarse_next_pair);
+      quarter_rd_a_addr <= block_start ? 8'(coarse_start_pair) : 8'(coarse_run_row) * 8'd10 + 8'(coarse_run_pair);
       quarter_rd_b_en   <= coarse_next_active;
-      quarter_rd_b_addr <= 8'(coarse_next_row) * 8'd10 + 8'(coarse_second_pair);
+      quarter_rd_b_addr <= block_start ? 8'(pair_after(coarse_start_pair)) : 8'(coarse_run_row) * 8'd10 + 8'(pair_after(coarse_run_pair));
       claim_quarter     <= coarse_next_active;
     end
   end
 
   // half reads: 10 rows a candidate, 6 cycles a row; C1, C2 and then C0 get two cycles each,
   // so the coarse winner is needed only four cycles after the pass starts
-  logic              half_active;
-  logic [3:0]        half_read_row;
-  logic [2:0]        half_cycle;
   logic              half_next_active;
   logic [3:0]        half_next_row;
   logic [2:0]        half_next_cycle;
@@ -305,22 +311,16 @@ module me_scheduler (
       half_next_active <= 1'b0;
       half_next_row    <= '0;
       half_next_cycle  <= '0;
-      half_active    <= 1'b0;
-      half_read_row  <= '0;
-      half_cycle     <= '0;
-      half_rd_a_en   <= '0;
-      half_rd_a_addr <= '0;
-      half_rd_b_en   <= '0;
-      half_rd_b_addr <= '0;
-      claim_half     <= 1'b0;
+      half_rd_a_en     <= '0;
+      half_rd_a_addr   <= '0;
+      half_rd_b_en     <= '0;
+      half_rd_b_addr   <= '0;
+      claim_half       <= 1'b0;
     end else begin
       half_next_active <= half_step_active;
       half_next_row    <= half_step_row;
       half_next_cycle  <= half_step_cycle;
-      half_active   <= half_next_active;
-      half_read_row <= half_next_row;
-      half_cycle    <= half_next_cycle;
-      claim_half    <= half_read_enable[0][1] | half_read_enable[1][1];
+      claim_half       <= half_read_enable[0][1] | half_read_enable[1][1];
       for (int macro = 0; macro < 2; macro++) begin
         half_rd_a_en[macro]   <= half_read_enable[macro][0];
         half_rd_a_addr[macro] <= half_read_address[macro][0];
@@ -512,7 +512,7 @@ module me_scheduler (
   logic [1:0]           flight_tile_a;
   logic [1:0]           flight_tile_b;
   logic [1:0][1:0]      flight_tile_word;
-  logic [1:0]           flight_tile_advance;
+  logic                 flight_tile_advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -548,7 +548,7 @@ module me_scheduler (
       flight_tile_a       <= '0;
       flight_tile_b       <= '0;
       flight_tile_word    <= '0;
-      flight_tile_advance <= '0;
+      flight_tile_advance <= 1'b0;
     end else begin
       flight_valid        <= issue_valid;
       flight_word         <= issue_word;
@@ -556,7 +556,7 @@ module me_scheduler (
       flight_tile_a       <= {flight_tile_a[0], tile_rd_a_en};
       flight_tile_b       <= {flight_tile_b[0], tile_rd_b_en};
       flight_tile_word    <= {flight_tile_word[0], tile_issue_word};
-      flight_tile_advance <= {flight_tile_advance[0], tile_issue_advance};
+      flight_tile_advance <= tile_issue_advance;
     end
   end
 
@@ -571,6 +571,7 @@ module me_scheduler (
   // compares: four cycles after each row load; controls are prepared one cycle ahead
   logic [4:0] compare_row;
   logic [1:0] prepare_count;
+  logic [1:0] prepare_count_next;
   logic       prepare;
   logic [1:0] prepare_code;
   logic       compare_active;
@@ -581,8 +582,19 @@ module me_scheduler (
 
   assign prepare      = load || prepare_count != 2'd0;
   assign prepare_code = load ? 2'd0 : prepare_count;
-  assign step         = prepare;
-  assign step_code    = prepare_code;
+
+  always_comb begin
+    prepare_count_next = prepare_count;
+    if (load) begin
+      prepare_count_next = 2'd1;
+    end else if (prepare_count != 2'd0) begin
+      prepare_count_next = prepare_count + 2'd1;
+    end
+  end
+
+  // the window's step and step code are prepare and its code, registered there from these
+  assign step_next      = flight_last[0] || prepare_count_next != 2'd0;
+  assign step_code_next = flight_last[0] ? 2'd0 : prepare_count_next;
 
   always_comb begin
     next_enable = '0;
@@ -625,11 +637,7 @@ module me_scheduler (
       end else if (prepare && prepare_code == 2'd3) begin
         compare_row <= compare_row + 5'd1;
       end
-      if (load) begin
-        prepare_count <= 2'd1;
-      end else if (prepare_count != 2'd0) begin
-        prepare_count <= prepare_count + 2'd1;
-      end
+      prepare_count  <= prepare_count_next;
       compare_active <= prepare;
       compare_code   <= prepare_code;
       compare_row_q  <= compare_row;
@@ -640,13 +648,15 @@ module me_scheduler (
 
   assign shift = compare_active;
 
-  // current rows age after each iteration, and once before the first half and fine iterations
-  assign advance = (prepare && prepare_code == 2'd3)
-                || flight_tile_advance[1]
-                || (half_active && half_read_row == 4'd0 && half_cycle == 3'd4)
-                || (fine_active && fine_read_row == 5'd0 && fine_cycle == 2'd3);
+  // current rows age after each iteration, and once before the first half and fine iterations;
+  // the window registers this a cycle ahead
+  assign advance_next = (step_next && step_code_next == 2'd3)
+                     || flight_tile_advance
+                     || (half_next_active && half_next_row == 4'd0 && half_next_cycle == 3'd4)
+                     || (fine_next_active && fine_next_row == 5'd0 && fine_next_cycle == 2'd3);
 
   // group complete, two cycles after its last compare
+  assign form_next = group_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -70,6 +70,7 @@ module me_search #(
   localparam int ROWS = LANES / 18;
 
   logic [1:0]                  pass;
+  logic [1:0]                  pass_next;
   logic                        vector_read;
   logic                        fill;
   logic [3:0]                  path_soon;
@@ -78,14 +79,14 @@ module me_search #(
   logic [1:0]                  tile_a_word;
   logic                        tile_b_valid;
   logic [1:0]                  tile_b_word;
-  logic                        advance;
+  logic                        advance_next;
   logic                        load;
   logic                        shift;
-  logic                        step;
-  logic [1:0]                  step_code;
+  logic                        step_next;
+  logic [1:0]                  step_code_next;
   logic [3:0]                  group_enable;
   logic [3:0]                  group_first;
-  logic                        form;
+  logic                        form_next;
   logic                        form_first;
   logic                        form_last;
   logic [1:0]                  coarse_row;
@@ -132,6 +133,7 @@ module me_search #(
     .claim_half        (claim_half),
     .claim_quarter     (claim_quarter),
     .pass              (pass),
+    .pass_next         (pass_next),
     .vector_read       (vector_read),
     .fill              (fill),
     .quarter_rd_a_en   (quarter_rd_a_en),
@@ -154,14 +156,14 @@ module me_search #(
     .tile_a_word       (tile_a_word),
     .tile_b_valid      (tile_b_valid),
     .tile_b_word       (tile_b_word),
-    .advance           (advance),
+    .advance_next      (advance_next),
     .load              (load),
     .shift             (shift),
-    .step              (step),
-    .step_code         (step_code),
+    .step_next         (step_next),
+    .step_code_next    (step_code_next),
     .group_enable      (group_enable),
     .group_first       (group_first),
-    .form              (form),
+    .form_next         (form_next),
     .form_first        (form_first),
     .form_last         (form_last),
     .coarse_row        (coarse_row),
@@ -175,7 +177,7 @@ module me_search #(
   ) u_window (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass           (pass),
+    .pass_next      (pass_next),
     .quarter_a_data (quarter_rd_a_data),
     .quarter_b_data (quarter_rd_b_data),
     .half_a_data    (half_rd_a_data),
@@ -189,12 +191,12 @@ module me_search #(
     .tile_b_valid   (tile_b_valid),
     .tile_a_word    (tile_a_word),
     .tile_b_word    (tile_b_word),
-    .advance        (advance),
+    .advance_next   (advance_next),
     .half_odd       (half_odd),
     .fine_odd       (fine_slot[0]),
     .load_codes     (load_codes),
-    .step           (step),
-    .step_code      (step_code),
+    .step_next      (step_next),
+    .step_code_next (step_code_next),
     .row_bus        (row_bus)
   );
 
@@ -220,8 +222,8 @@ module me_search #(
   me_select u_select (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass           (pass),
-    .form           (form),
+    .pass_next      (pass_next),
+    .form_next      (form_next),
     .form_first     (form_first),
     .form_last      (form_last),
     .coarse_row     (coarse_row),

@@ -1,8 +1,8 @@
 module me_select (
   input  logic                            clk,
   input  logic                            rst_n,
-  input  logic [1:0]                      pass,
-  input  logic                            form,
+  input  logic [1:0]                      pass_next,
+  input  logic                            form_next,
   input  logic                            form_first,
   input  logic                            form_last,
   input  logic [1:0]                      coarse_row,
@@ -70,11 +70,17 @@ module me_select (
   logic signed [5:0] y_high;
   logic              legal_y;
   logic [12:0]       legal_x;
+  logic              form_coarse;
+  logic              form_half;
+  logic              form_fine;
   logic [12:0][31:0] coarse_key;
+  logic [26:0][12:0] half_total;
+  logic [26:0][12:0] half_sum;
   logic [26:0][31:0] half_key;
   logic [8:0][31:0]  fine_entry;
   logic [8:0][31:0]  fine_key;
   logic              fine_ready;
+  logic              half_lower;
   logic              half_upper;
   logic [15:0][31:0] leaf;
   logic              tree_valid;
@@ -114,9 +120,11 @@ module me_select (
     for (int candidate = 0; candidate < 3; candidate++) begin
       for (int offset_y = 0; offset_y < 3; offset_y++) begin
         for (int offset_x = 0; offset_x < 3; offset_x++) begin
+          half_total[9 * candidate + 3 * offset_y + offset_x] = 13'(half_cost[candidate][offset_y][0][offset_x])
+            + 13'(half_cost[candidate][offset_y][1][offset_x]);
           half_key[9 * candidate + 3 * offset_y + offset_x] = make_key(
             1'b0,
-            13'(half_cost[candidate][offset_y][0][offset_x]) + 13'(half_cost[candidate][offset_y][1][offset_x]),
+            half_sum[9 * candidate + 3 * offset_y + offset_x],
             half_x[candidate] + 6'(offset_x - 1),
             half_y[candidate] + 6'(offset_y - 1));
         end
@@ -134,18 +142,37 @@ module me_select (
     end
   end
 
-  // fine sums are registered first; coarse and half costs hold still in the lanes, so their keys go
-  // straight into the tree, the half keys in two groups on consecutive cycles
+  // the form cycle's pass, decoded from the scheduler's next values
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      form_coarse <= 1'b0;
+      form_half   <= 1'b0;
+      form_fine   <= 1'b0;
+    end else begin
+      form_coarse <= form_next && pass_next == PASS_COARSE;
+      form_half   <= form_next && pass_next == PASS_HALF;
+      form_fine   <= form_next && pass_next == PASS_FINE;
+    end
+  end
+
+  // fine keys and half sums are registered first, and the half keys then enter the tree in two
+  // groups on consecutive cycles; coarse keys go straight in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fine_key   <= {9{WORST}};
       fine_ready <= 1'b0;
+      half_sum   <= '0;
+      half_lower <= 1'b0;
       half_upper <= 1'b0;
     end else begin
-      fine_ready <= form && pass == PASS_FINE;
-      half_upper <= form && pass == PASS_HALF;
-      if (form && pass == PASS_FINE) begin
+      fine_ready <= form_fine;
+      half_lower <= form_half;
+      half_upper <= half_lower;
+      if (form_fine) begin
         fine_key <= fine_entry;
+      end
+      if (form_half) begin
+        half_sum <= half_total;
       end
     end
   end
@@ -157,12 +184,12 @@ module me_select (
     tree_last  = 1'b1;
     tree_upper = 1'b0;
     tree_pass  = PASS_HALF;
-    if (form && pass == PASS_COARSE) begin
+    if (form_coarse) begin
       leaf[12:0] = coarse_key;
       leaf[15]   = form_first ? WORST : result;
       tree_last  = form_last;
       tree_pass  = PASS_COARSE;
-    end else if (form && pass == PASS_HALF) begin
+    end else if (half_lower) begin
       leaf = half_key[15:0];
     end else if (half_upper) begin
       leaf[10:0] = half_key[26:16];

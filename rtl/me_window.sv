@@ -3,7 +3,7 @@ module me_window #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic [1:0]                   pass,
+  input  logic [1:0]                   pass_next,
 
   input  logic [31:0]                  quarter_a_data,
   input  logic [31:0]                  quarter_b_data,
@@ -19,14 +19,14 @@ module me_window #(
   input  logic                         tile_b_valid,
   input  logic [1:0]                   tile_a_word,
   input  logic [1:0]                   tile_b_word,
-  input  logic                         advance,
+  input  logic                         advance_next,
 
   input  logic [2:0]                   half_odd,
   input  logic                         fine_odd,
   output logic [ROWS-1:0][17:0][15:0]  load_codes,
 
-  input  logic                         step,
-  input  logic [1:0]                   step_code,
+  input  logic                         step_next,
+  input  logic [1:0]                   step_code_next,
   output logic [ROWS-1:0][5:0][15:0]   row_bus
 );
 
@@ -34,6 +34,10 @@ module me_window #(
   localparam logic [1:0] PASS_HALF   = 2'd1;
   localparam logic [1:0] PASS_FINE   = 2'd2;
 
+  logic [1:0]             pass;
+  logic                   advance;
+  logic                   step;
+  logic [1:0]             step_code;
   logic [3:0][31:0]       path_data;
   logic [17:0][31:0]      staging;
   logic [17:0][31:0]      staging_next;
@@ -44,6 +48,21 @@ module me_window #(
   logic [2:0][17:0][15:0] half_codes;
   logic [17:0]            stage_hit;
   logic [17:0][1:0]       stage_source;
+
+  // controls registered here from the scheduler's next values, so that their fanout starts at a flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass      <= PASS_COARSE;
+      advance   <= 1'b0;
+      step      <= 1'b0;
+      step_code <= '0;
+    end else begin
+      pass      <= pass_next;
+      advance   <= advance_next;
+      step      <= step_next;
+      step_code <= step_code_next;
+    end
+  end
 
   // read paths: quarter ports A and B, half ports by macro, full macros
   always_comb begin

@@ -14,20 +14,21 @@ module me_write_queue #(
 
   localparam int COUNT = $clog2(DEPTH + 1);
 
-  // entries move towards entry 0 on a pop, so the head comes straight from a flop
+  // entries move towards entry 0 on a pop, so the head comes straight from a flop; head_valid,
+  // which is count != 0, has a flop of its own because the coder's idle flag crosses the core
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [COUNT-1:0]            fill;
   logic                        taken;
 
-  assign taken      = pop && (count != '0);
-  assign fill       = taken ? count - COUNT'(1) : count;
-  assign head_valid = (count != '0);
-  assign head       = entry[0];
+  assign taken = pop && head_valid;
+  assign fill  = taken ? count - COUNT'(1) : count;
+  assign head  = entry[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry <= '0;
-      count <= '0;
+      entry      <= '0;
+      count      <= '0;
+      head_valid <= 1'b0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (push && (fill == COUNT'(i))) begin
@@ -36,7 +37,8 @@ module me_write_queue #(
           entry[i] <= entry[(i < DEPTH - 1) ? i + 1 : i];
         end
       end
-      count <= fill + COUNT'(push);
+      count      <= fill + COUNT'(push);
+      head_valid <= push || (fill != '0);
     end
   end
 

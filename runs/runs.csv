@@ -8,3 +8,11 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 005,unadilla_me,f245587de343,placement,2403,55149,61.8,-2.063,-14.6,0.219,,,005-placement.rst
 006,me_core,working tree,signoff --early (sdc 12 of 20: no port limits in the configuration),,,,,,,,,006-early-signoff.rst
 006,unadilla_me,working tree,signoff --early (sdc 21 of 21),,,,,,,,,006-early-signoff.rst
+007,me_core,989e033,placement,76989,1248866,66.2,-10.374,-5322,-0.510,,,007-placed-timing.rst
+008,me_core,working tree,placement (setup repair and controls registered in their units),,,,-0.759,-2.370,-0.510,,,008-setup-repair.rst
+009,me_core,working tree,placement (intake grants and rebuffer chains),,,,-1.036,-4.026,-0.510,,,009-intake-grants.rst
+010,me_core,working tree,placement (pins placed again and wires cut at 800 um),,,,-0.261,-0.759,-0.467,,,010-pins-and-long-wires.rst
+010,me_core,working tree,placement (coarse start address),,,,-0.448,-0.448,-0.506,,,010-pins-and-long-wires.rst
+010,me_core,working tree,placement (head_valid flop and wires cut at 500 um),,,,-1.047,-4.902,-0.442,,,010-pins-and-long-wires.rst
+011,me_core,working tree,placement,80400,1319724,67.8,0.187,0,-0.491,,,011-slew-margin.rst
+011,unadilla_me,working tree,placement,2854,61994,63.6,-0.174,-0.214,0.282,,,011-slew-margin.rst
