@@ -36,7 +36,9 @@ module me_select (
     logic [5:0] magnitude_y;
     magnitude_x = dx[5] ? -dx : dx;
     magnitude_y = dy[5] ? -dy : dy;
-    return {illegal, cost, magnitude_x + magnitude_y, ~dy[5], dy[4:0], ~dx[5], dx[4:0]};
+    // an illegal position may have read ring words that were never written, so its
+    // key is a constant and no unknown cost reaches the comparators
+    return illegal ? WORST : {1'b0, cost, magnitude_x + magnitude_y, ~dy[5], dy[4:0], ~dx[5], dx[4:0]};
   endfunction
 
   function automatic logic [31:0] lesser(input logic [31:0] left, input logic [31:0] right);
