@@ -9,7 +9,9 @@ all: unadilla_me-place
 
 include tb/bench.mk
 include flow/flow.mk
+include flow/scan.mk
 include tests/sim/sim.mk
+include tests/scan/scan.mk
 
 # reference model and cycle model
 model:
@@ -64,5 +66,5 @@ signoff-top: signoff-core
 # doc/layout.png is a copy of it
 picture: $(FLOW_BUILD)/unadilla_me/layout.png
 
-$(FLOW_BUILD)/unadilla_me/layout.png: $(FLOW_BUILD)/unadilla_me/4_place.odb $(FLOW_BUILD)/me_core/4_place.odb flow/picture.py
-	$(FLOW_PYTHON) flow/picture.py $(FLOW_BUILD)/unadilla_me/4_place.def "$(flow_kit_lefs) $(FLOW_BUILD)/me_core/me_core.lef" $@ $(FLOW_BUILD)/me_core/4_place.def
+$(FLOW_BUILD)/unadilla_me/layout.png: $(FLOW_BUILD)/unadilla_me/4_scan.odb $(FLOW_BUILD)/me_core/4_scan.odb flow/picture.py
+	$(FLOW_PYTHON) flow/picture.py $(FLOW_BUILD)/unadilla_me/4_scan.def "$(flow_kit_lefs) $(FLOW_BUILD)/me_core/me_core.lef" $@ $(FLOW_BUILD)/me_core/4_scan.def

@@ -4,7 +4,7 @@ source flow/load.tcl
 set corner $::env(FLOW_CORNER)
 set ::flow_timing_view 1
 
-read_db $out/4_place.odb
+read_db $out/4_scan.odb
 read_timing_views $corner
 read_sdc $sdc_func
 source $rc_setup

@@ -68,8 +68,8 @@ $(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.inputs
 $(FLOW_BUILD)/$(1)/4_place.png: $(FLOW_BUILD)/$(1)/4_place.odb flow/picture.py
 	$(FLOW_PYTHON) flow/picture.py $(FLOW_BUILD)/$(1)/4_place.def "$(flow_kit_lefs) $(2)" $$@
 
-$(FLOW_BUILD)/$(1)/floorplan.check: $(FLOW_BUILD)/$(1)/4_place.odb scripts/check_floorplan.py flow/$(1).tcl
-	$(FLOW_PYTHON) scripts/check_floorplan.py --level $(1) --before-scan $(4) $(FLOW_BUILD)/$(1)/4_place.odb > $$@.new || { cat $$@.new; exit 1; }
+$(FLOW_BUILD)/$(1)/floorplan.check: $(FLOW_BUILD)/$(1)/4_scan.odb scripts/check_floorplan.py flow/$(1).tcl
+	$(FLOW_PYTHON) scripts/check_floorplan.py --level $(1) $(4) $(FLOW_BUILD)/$(1)/4_scan.odb > $$@.new || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@cat $$@
 
@@ -87,7 +87,7 @@ endef
 flow_core_views := $(FLOW_BUILD)/me_core/me_core.lef $(foreach corner,slow fast typ,$(FLOW_BUILD)/me_core/me_core_$(corner).lib)
 
 define flow_views
-$(call flow_stamp,me_core,5_abstract,constraints,$(FLOW_BUILD)/me_core/4_place.odb flow/abstract.tcl $(flow_common) constraints/me_core.func.sdc)
+$(call flow_stamp,me_core,5_abstract,constraints,$(FLOW_BUILD)/me_core/4_scan.odb flow/abstract.tcl $(flow_common) constraints/me_core.func.sdc)
 $(FLOW_BUILD)/me_core/me_core_fast.lib: $(FLOW_BUILD)/me_core/5_abstract.inputs
 	$(call flow_run,me_core,5_abstract_fast,FLOW_CORNER=fast $(FLOW_OPENROAD) flow/abstract.tcl)
 $(FLOW_BUILD)/me_core/me_core_typ.lib: $(FLOW_BUILD)/me_core/5_abstract.inputs
@@ -98,14 +98,14 @@ $(FLOW_BUILD)/me_core/me_core.lef: $(FLOW_BUILD)/me_core/me_core_slow.lib
 endef
 
 $(eval $(call flow_level,me_core,,,))
-$(eval $(call flow_level,unadilla_me,$(FLOW_BUILD)/me_core/me_core.lef,$(flow_core_views),--partition $(FLOW_BUILD)/me_core/4_place.odb))
+$(eval $(call flow_level,unadilla_me,$(FLOW_BUILD)/me_core/me_core.lef,$(flow_core_views),--partition $(FLOW_BUILD)/me_core/4_scan.odb))
 $(eval $(call flow_views))
 $(FLOW_BUILD)/unadilla_me/2_floorplan.inputs: $(flow_core_views)
-$(FLOW_BUILD)/unadilla_me/floorplan.check: $(FLOW_BUILD)/me_core/4_place.odb
+$(FLOW_BUILD)/unadilla_me/floorplan.check: $(FLOW_BUILD)/me_core/4_scan.odb
 
 .PHONY: me_core-abstract flow flow-check flow-ci flow-clean flow_always
 me_core-abstract: $(flow_core_views)
-flow: me_core-place me_core-abstract unadilla_me-place
+flow: me_core-place me_core-abstract unadilla_me-place me_core-scan unadilla_me-scan
 flow-check: me_core-check unadilla_me-check
 
 flow-ci: $(FLOW_BUILD)/me_core/4_1_global.odb

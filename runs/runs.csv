@@ -16,3 +16,6 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 010,me_core,working tree,placement (head_valid flop and wires cut at 500 um),,,,-1.047,-4.902,-0.442,,,010-pins-and-long-wires.rst
 011,me_core,working tree,placement,80400,1319724,67.8,0.187,0,-0.491,,,011-slew-margin.rst
 011,unadilla_me,working tree,placement,2854,61994,63.6,-0.174,-0.214,0.282,,,011-slew-margin.rst
+012,me_core,about 01:20,scan chains (8 on clk),,,,-0.293,-0.846,,,,012-scan-chains.rst
+012,unadilla_me,about 01:20,scan chains (1 on clk and 1 on pclk),,,,,,,,,012-scan-chains.rst
+013,both,after run 011,power-cycle and four-state simulations (RTL),,,,,,,,,013-power-cycle.rst

@@ -1,0 +1,18 @@
+# a stage's DEF gets the SCANCHAINS section of the level's chain order, in place
+flow_scan_def = $(FLOW_PYTHON) flow/scan_def.py $(FLOW_BUILD)/$(1)/$(2).def $(FLOW_BUILD)/$(1)/4_scan.chains $(FLOW_BUILD)/$(1)/$(2).def
+
+# scan stage: chains stitched on the placed level. it writes the database, the DEF, the
+# netlist for the shift test and the chain order.
+define flow_scan
+$(call flow_stamp,$(1),4_scan,scan|pins,$(FLOW_BUILD)/$(1)/4_place.odb flow/scan.tcl flow/scan_def.py $(flow_common))
+$(FLOW_BUILD)/$(1)/4_scan.odb: $(FLOW_BUILD)/$(1)/4_scan.inputs
+	$(call flow_run,$(1),4_scan,FLOW_SCAN_FROM=4_place FLOW_SCAN_TO=4_scan $(FLOW_OPENROAD) flow/scan.tcl)
+	@$(call flow_scan_def,$(1),4_scan)
+$(FLOW_BUILD)/$(1)/4_scan.def $(FLOW_BUILD)/$(1)/4_scan.v $(FLOW_BUILD)/$(1)/4_scan.chains: $(FLOW_BUILD)/$(1)/4_scan.odb
+
+.PHONY: $(1)-scan
+$(1)-scan: $(FLOW_BUILD)/$(1)/4_scan.odb
+endef
+
+$(eval $(call flow_scan,me_core))
+$(eval $(call flow_scan,unadilla_me))
