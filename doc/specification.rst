@@ -266,9 +266,9 @@ which comes 6 cycles after the tile's last word reaches the core.
 step                                                       lanes busy  reads       winner ready
 =========================================================  ==========  ==========  ============
 coarse, 12 quarter rows, 4 codes a cycle from both ports   52          1 to 48     58
-half, 3 candidates on 3 lane rows, 6 cycles a row          54          57 to 116   128
-fine, 18 rows of 4 quarters, 4 cycles a row                36          131 to 202  212
-vector in the output stage                                                         213
+half, 3 candidates on 3 lane rows, 6 cycles a row          54          57 to 116   129
+fine, 18 rows of 4 quarters, 4 cycles a row                36          132 to 203  213
+vector in the output stage                                                         214
 =========================================================  ==========  ==========  ============
 
 In the coarse pass one quarter reference row is loaded into every row
@@ -289,7 +289,7 @@ through a small per-pass select for lanes 6 to 12. Lanes 13 to 17 of lane row
 
 The cycle model (``model/schedule.py``) checks this schedule against the port
 accounting of every row and the frame time at 1920x1088 with both streams at
-full rate. It gives 213 cycles a block against the bound of 216, one vector
+full rate. It gives 214 cycles a block against the bound of 216, one vector
 every 240 cycles within a row and across row starts, and 1,959,082 cycles a
 frame. With an 80-column ring the same rules give 269 cycles a block.
 

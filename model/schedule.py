@@ -23,9 +23,9 @@ LANES_PER_ROW = 18
 
 # the scheduler's timeline, in cycles after block_start: first read, reads, winner ready
 COARSE = (1, 48, 58)
-HALF = (57, 60, 128)
-FINE = (131, 72, 212)
-VECTOR_READY = 213
+HALF = (57, 60, 129)
+FINE = (132, 72, 213)
+VECTOR_READY = 214
 
 # a half row gives each candidate two cycles on both ports of both half macros
 HALF_ROW_CYCLES = 6

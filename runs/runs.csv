@@ -14,7 +14,7 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 010,me_core,working tree,placement (pins placed again and wires cut at 800 um),,,,-0.261,-0.759,-0.467,,,010-pins-and-long-wires.rst
 010,me_core,working tree,placement (coarse start address),,,,-0.448,-0.448,-0.506,,,010-pins-and-long-wires.rst
 010,me_core,working tree,placement (head_valid flop and wires cut at 500 um),,,,-1.047,-4.902,-0.442,,,010-pins-and-long-wires.rst
-011,me_core,working tree,placement,80400,1319724,67.8,0.187,0,-0.491,,,011-slew-margin.rst
+011,me_core,433a99c,placement,80344,1322338,67.9,0.109,0,-0.471,,,011-slew-margin.rst
 011,unadilla_me,working tree,placement,2854,61994,63.6,-0.174,-0.214,0.282,,,011-slew-margin.rst
 012,me_core,about 01:20,scan chains (8 on clk),,,,-0.293,-0.846,,,,012-scan-chains.rst
 012,unadilla_me,about 01:20,scan chains (1 on clk and 1 on pclk),,,,,,,,,012-scan-chains.rst

@@ -27,7 +27,7 @@ sign-off come next, and the RTL is not frozen.
 | block throughput | 240 cycles a block | 240 (`bench_block_cycles`) | bench, run `workload` |
 | vector latency | at most 720 cycles, the same for every block | 700, spread 0 | bench, every run with `mv_ready` high |
 | 1080p frame time | within 2,000,000 cycles | 1,959,082 | `model/schedule.py` |
-| search schedule | at most 216 cycles a block | 213 | `model/schedule.py`, scheduler RTL |
+| search schedule | at most 216 cycles a block | 214 | `model/schedule.py`, scheduler RTL |
 | core clock, slow corner | 8.333 ns, 0.25 ns setup uncertainty, 5% OCV | placed WNS +0.187 ns (`me_core`), -0.174 ns (top), ideal clocks | run 011 |
 | hold, fast corner | 0.05 ns uncertainty | not judged before the clock tree | |
 | port budgets | 3.3 ns in (west), 3.8 ns out (east), 9 ns APB | set with the sign-off command's `at_mean_arrival`; early sign-off passes | `make ci-early` |
