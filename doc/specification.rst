@@ -291,7 +291,7 @@ The cycle model (``model/schedule.py``) checks this schedule against the port
 accounting of every row and the frame time at 1920x1088 with both streams at
 full rate. It gives 214 cycles a block against the bound of 216, one vector
 every 240 cycles within a row and across row starts, and 1,959,082 cycles a
-frame. With an 80-column ring the same rules give 269 cycles a block.
+frame. With an 80-column ring the same rules give 270 cycles a block.
 
 Memories
 ~~~~~~~~

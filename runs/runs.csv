@@ -19,3 +19,5 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 012,me_core,about 01:20,scan chains (8 on clk),,,,-0.293,-0.846,,,,012-scan-chains.rst
 012,unadilla_me,about 01:20,scan chains (1 on clk and 1 on pclk),,,,,,,,,012-scan-chains.rst
 013,both,after run 011,power-cycle and four-state simulations (RTL),,,,,,,,,013-power-cycle.rst
+014,me_core,29255f4,placement and scan,80331,1322280,67.9,0.109,0,-0.471,,,014-rebuild-with-scan.rst
+014,unadilla_me,29255f4,placement and scan,2808,60844,63.7,1.307,0,0.282,,,014-rebuild-with-scan.rst

@@ -28,13 +28,13 @@ sign-off come next, and the RTL is not frozen.
 | vector latency | at most 720 cycles, the same for every block | 700, spread 0 | bench, every run with `mv_ready` high |
 | 1080p frame time | within 2,000,000 cycles | 1,959,082 | `model/schedule.py` |
 | search schedule | at most 216 cycles a block | 214 | `model/schedule.py`, scheduler RTL |
-| core clock, slow corner | 8.333 ns, 0.25 ns setup uncertainty, 5% OCV | placed WNS +0.187 ns (`me_core`), -0.174 ns (top), ideal clocks | run 011 |
+| core clock, slow corner | 8.333 ns, 0.25 ns setup uncertainty, 5% OCV | placed WNS +0.109 ns (`me_core`), +1.307 ns (top), ideal clocks | run 014 |
 | hold, fast corner | 0.05 ns uncertainty | not judged before the clock tree | |
 | port budgets | 3.3 ns in (west), 3.8 ns out (east), 9 ns APB | set with the sign-off command's `at_mean_arrival`; early sign-off passes | `make ci-early` |
 | static IR drop | under 2% at 1.25 times the workload's power | not measured yet | |
-| utilization | 53% over both levels | 63.6% on the trial outline (pending) | run 011 |
-| cells | estimate 27,000 switched and 4,000 always-on | 78,096 and 2,089 at first synthesis; 80,400 and 2,854 placed | runs 001, 011 |
-| full scan | every flop a scan flop, chains within one domain | 8 chains in `me_core`, 1 on `clk` and 1 on `pclk` in the top; shift simulation passes | run 012 |
+| utilization | 53% over both levels | 63.7% on the trial outline (pending) | run 014 |
+| cells | estimate 27,000 switched and 4,000 always-on | 78,096 and 2,089 at first synthesis; 80,331 and 2,808 placed | runs 001, 014 |
+| full scan | every flop a scan flop, chains within one domain | 8 chains of 1,317 flops in `me_core`, 434 on `clk` and 216 on `pclk` in the top; shift simulation passes | runs 012, 014 |
 | isolation | every net leaving VDD_ME clamped from always-on logic | AND clamp on every `me_core` output; power-cycle simulation passes | run 013 |
 | bench | self-checking, bit-exact against the model | 12 of 12 runs pass; coverage 99.5% of lines, 99.2% of branches; mutants pass | `make ci` |
 
