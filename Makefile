@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model cases ci ci-function ci-flow ci-early signoff signoff-core signoff-top lint picture
+.PHONY: all model cases ci ci-function ci-flow ci-early ci-scan signoff signoff-core signoff-top lint picture flow-check-negative
 
 all: unadilla_me-place
 
@@ -42,7 +42,7 @@ lint:
 
 # continuous integration: lock, design and bench with mutants, the partition
 # through global placement, early sign-off of both levels, floorplan checks
-ci: model ci-function ci-flow ci-early
+ci: model ci-function ci-flow ci-early ci-scan
 
 ci-function:
 	$(SIGNOFF) run signoff/unadilla_me.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
@@ -52,6 +52,10 @@ ci-flow: flow-ci
 ci-early: me_core-global me_core-abstract unadilla_me-synth
 	$(SIGNOFF) run signoff/me_core.toml --early build/flow/me_core/4_1_global.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early-me_core
 	$(SIGNOFF) run signoff/unadilla_me.toml --early build/flow/unadilla_me/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci-early-unadilla_me
+
+# the placed and stitched partition held to the floorplan and scan targets, and the
+# check seen to fail on a turned macro
+ci-scan: me_core-check flow-check-negative
 
 # full sign-off of both levels, partition first
 signoff: signoff-core signoff-top
@@ -68,3 +72,16 @@ picture: $(FLOW_BUILD)/unadilla_me/layout.png
 
 $(FLOW_BUILD)/unadilla_me/layout.png: $(FLOW_BUILD)/unadilla_me/4_scan.odb $(FLOW_BUILD)/me_core/4_scan.odb flow/picture.py
 	$(FLOW_PYTHON) flow/picture.py $(FLOW_BUILD)/unadilla_me/4_scan.def "$(flow_kit_lefs) $(FLOW_BUILD)/me_core/me_core.lef" $@ $(FLOW_BUILD)/me_core/4_scan.def
+
+# the floorplan check must fail on a partition whose first full-resolution SRAM is
+# turned by 90 degrees
+flow-check-negative: $(FLOW_BUILD)/me_core/4_scan.odb
+	@mkdir -p build/negative
+	sed -E 's/^(    - u_ref_full0\.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist \+ FIXED \( [0-9-]+ [0-9-]+ \)) [A-Z]+ ;/\1 W ;/' \
+	  $(FLOW_BUILD)/me_core/4_scan.def > build/negative/me_core_turned.def
+	@grep -q 'u_ref_full0.u_macro .* W ;' build/negative/me_core_turned.def || { echo "flow-check-negative: the macro was not turned"; exit 1; }
+	@if $(FLOW_PYTHON) scripts/check_floorplan.py --level me_core build/negative/me_core_turned.def > build/negative/check.log 2>&1; then \
+	  cat build/negative/check.log; echo "flow-check-negative: the check passed a turned macro"; exit 1; \
+	else \
+	  grep '^FAIL' build/negative/check.log; echo "flow-check-negative: the check failed as it must"; \
+	fi

@@ -67,9 +67,10 @@ the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the platform files in
 
 `make ci` runs the model checks, `signoff run --only lock,design,bench,mutants,coverage`
 on the top, `me_core` through global placement with its floorplan check
-(`scripts/check_floorplan.py`, before scan stitching, so chains are judged only by
-`make flow`), and `signoff run --early` on both levels. The project's own
-simulations (`four-state`, `power-cycle`, `scan-shift`) are not in CI yet.
+(`scripts/check_floorplan.py`), `signoff run --early` on both levels, and the placed
+and stitched `me_core` held to the floorplan and scan targets, with the check seen to
+fail on a turned macro (`make flow-check-negative`). The project's own simulations
+(`four-state`, `power-cycle`, `scan-shift`) are not in CI yet.
 
 ## Repository
 
