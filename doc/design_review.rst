@@ -93,8 +93,8 @@ Findings on the first plan
      - serious
      - ``vdd_me_req`` forced high in ``test_mode``, and clocks, resets, scan
        and test ports exempt from port registers
-     - scan shift simulation through every chain (with the first full layout
-       pass)
+     - scan shift simulation through every chain with ``vdd_me_req`` held
+       high (``make scan-shift``, run 012)
    * - R10
      - While off, the edge stage dropped tiles regardless of ``mv_ready``, so
        under a long stall it owed more zero vectors than it could hold.
