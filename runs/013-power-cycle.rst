@@ -29,3 +29,11 @@ frames and vectors checked             2, 12       5, 30
 
 The four-state reset run passed before and after, on the RTL and on both synthesized
 netlists: no control output and no always-on flop is unknown after the resets.
+
+On the synthesized netlists of RTL ``29255f4`` (run 014) the power-cycle run also
+passed, in 253 seconds of Icarus time:
+
+::
+
+    POWER-CYCLE NOTE cycle 10820: 5 frames, 30 vectors checked
+    power-cycle PASS (netlist, 252.9 s)
