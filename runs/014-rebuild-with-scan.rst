@@ -30,3 +30,14 @@ pending until the outline is set at RTL freeze. The top's slack rose from -0.174
 (run 011) because its paths into the partition now meet the views of the stitched and
 repaired partition, whose input arcs are shorter. The hold misses are the SRAM inputs
 of the partition and wait for the clock tree.
+
+``make scan-shift`` then shifted the pattern through every chain of the written
+netlists: all eight chains of ``me_core`` alone, and all ten chains of the top with the
+stitched partition inside, each showing the pattern after exactly its length, with
+``vdd_me_req`` low in no test-mode cycle.
+
+::
+
+    scan-shift me_core: PASS (exit 0, 3 s)
+    vdd_me_req low in 0 test_mode cycles
+    scan-shift unadilla_me: PASS (exit 0, 3 s)
