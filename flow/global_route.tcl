@@ -7,6 +7,49 @@ unset_case_analysis [get_ports scan_en]
 source $rc_setup
 set_dont_use $dont_use
 
+# antenna diodes at the edges of hardened blocks
+# a block's abstract carries no antenna values, so the router cannot count the gate area
+# behind a block's input or the wire inside the block that drives a top gate. a diode
+# beside each block input and beside each top gate that a block output drives keeps those
+# gates safe whatever the top's wire length.
+proc place_block_diodes {master_name} {
+  set names [lmap hardened $::hardened_blocks {dict get $hardened name}]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $names} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set places {}
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend places [$iterm getBBox]
+      } else {
+        foreach sink [$net getITerms] {
+          if {[$sink getInst] eq $inst || [$sink getIoType] ne "INPUT"} continue
+          if {[[$sink getInst] getMaster] eq $master} continue
+          lappend places [[$sink getInst] getBBox]
+        }
+      }
+      foreach box $places {
+        set diode [odb::dbInst_create $block $master "block_diode_$count"]
+        $diode setLocation [$box xMin] [$box yMax]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr count
+      }
+    }
+  }
+  puts "block antenna diodes: $count"
+  return $count
+}
+if {[llength $hardened_blocks]} {
+  place_block_diodes $antenna_diode
+  global_connect
+  detailed_placement
+}
+
 # routing layers
 # Metal2 is crowded by the cells' pins, so it keeps the most room free. the clock keeps
 # to the upper layers.

@@ -5,6 +5,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_buffer sg13g2_dlygate4sd3_1
+set antenna_diode sg13g2_antennanp
 
 # slow and fast views in one session, for the repairs after the clock tree
 proc read_corner_views {} {

@@ -1,9 +1,12 @@
 # synthesis
+# the partition's views come from its routed database; FLOW_CORE_VIEWS may name the
+# folder of its placed views for a trial of the top before the partition is routed
+set core_views [expr {[info exists ::env(FLOW_CORE_VIEWS)] ? $::env(FLOW_CORE_VIEWS) : "build/flow/me_core"}]
 set hardened_blocks [list [dict create name me_core \
-  lef build/flow/me_core/me_core.lef \
-  lib_slow build/flow/me_core/me_core_slow.lib \
-  lib_fast build/flow/me_core/me_core_fast.lib \
-  lib_typ build/flow/me_core/me_core_typ.lib]]
+  lef $core_views/me_core.lef \
+  lib_slow $core_views/me_core_slow.lib \
+  lib_fast $core_views/me_core_fast.lib \
+  lib_typ $core_views/me_core_typ.lib]]
 set clock_period 8.333
 set black_boxes {me_core}
 set kept_modules {
