@@ -23,7 +23,13 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+# the kit's SRAM layouts carry a few cells that are empty as shipped (BITKIT edge, corner
+# and tap cells); only those may stay empty
+shipped_empty = set()
 for gds in gds_files.split():
+    source = pya.Layout()
+    source.read(gds)
+    shipped_empty.update(cell.name for cell in source.each_cell() if cell.is_empty())
     layout.read(gds)
 
 merged = pya.Layout()
@@ -31,8 +37,11 @@ merged.dbu = layout.dbu
 merged.create_cell(top).copy_tree(layout.cell(top))
 
 errors = 0
+kept_empty = 0
 for cell in merged.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name in shipped_empty:
+        kept_empty += 1
+    elif cell.is_empty():
         print(f"gds: cell {cell.name} has no layout")
         errors += 1
     elif cell.name != top and cell.parent_cells() == 0:
@@ -41,4 +50,4 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(f"gds: {errors} problems")
 merged.write(out_file)
-print(f"gds: {out_file} written with {merged.cells()} cells")
+print(f"gds: {out_file} written with {merged.cells()} cells ({kept_empty} empty as the kit ships them)")

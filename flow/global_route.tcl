@@ -67,10 +67,6 @@ global_route -guide_file $out/5_route.guide -congestion_report_file $out/5_route
 # so both are left to the routed database.
 check_placement -verbose
 
-# fill before detailed routing, so that the router sees it
-filler_placement $fill_cells
-global_connect
-
 estimate_parasitics -global_routing
 set report $out/5_route.timing.rpt
 report_clock_skew -digits 3 > $report

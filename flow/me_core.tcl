@@ -57,6 +57,8 @@ set sram_strap_layer Metal5
 set sram_strap_width 1.8
 set sram_strap_pitch 25.2
 set sram_strap_offset 5.0
+set sram_pin_band 35.0
+set sram_pin_band_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # placement
 set place_density 0.58

@@ -70,6 +70,9 @@ if {[file exists flow/${level}_pdn.tcl]} {
 }
 
 pdngen
+if {[info procs level_after_pdngen] ne ""} {
+  level_after_pdngen
+}
 
 # straps and pins over hardened blocks, on their own strap pins
 set die_top [[$block getDieArea] yMax]

@@ -26,3 +26,4 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 017,me_core,5e0486f,global route (stopped: overflow),,,,-0.280,-0.418,0.011,585,,017-halo-and-density.rst
 018,me_core,5e0486f,global route (stopped: region adjustment wrapped),,,,,,,15683,,018-region-adjustment.rst
 019,me_core,5e0486f,global route (stopped: antenna rounds did not end),,,,-0.357,,,585,,019-global-route-repairs.rst
+020,me_core,711a6c5,detailed route (stopped: DRT-1231 after antenna repair),,3183580,58,-0.280,-0.418,0.011,443,15,020-first-detailed-route.rst
