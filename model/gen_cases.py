@@ -187,12 +187,22 @@ def case_flash():
 
     # bright flash with clipping, then a lasting and darker scene
     scene.effects[3] = (20, 50)
-    cut = Scene(Pan(83, 32, 64, still))
-    cut.sprites.append((Pan(84, 32, 64, [(0, 2)] * 8), (40, 20), 9))
+    cut = Scene(Pan(83, 32, 64, still * 2))
+    cut.sprites.append((Pan(84, 32, 64, [(0, 2)] * 8 + [(0, -2)] * 7), (40, 20), 9))
     scene.cuts.append((6, cut))
-    scene.effects[6] = (8, 0)
-    scene.effects[7] = (8, 0)
-    return scene, frames((4, 2), ["cR", "c", "c", "c", "c", "c", "c", "c"])
+    for t in (6, 7, 8, 9):
+        scene.effects[t] = (8, 0)
+
+    # after the size change, a fade in growing steps raises the luma average far above the
+    # quiet frame 9 that set it, so the costly cut at its end, whose luma change is below
+    # twice that average, is no flash. the sprite's way back keeps the canvas of frames 0 to 7.
+    lift = 0
+    for t, step in zip(range(10, 14), (20, 25, 30, 35)):
+        lift += step
+        scene.effects[t] = (8, lift)
+    scene.cuts.append((14, Scene(Pan(85, 32, 48, still * 2))))
+    scene.effects[14] = (16, 30)
+    return scene, frames((4, 2), ["cR", "c", "c", "c", "c", "c", "c", "c"]) + frames((3, 2), ["c"] * 7)
 
 
 def case_power():

@@ -45,3 +45,16 @@ output_pct = [0.0, 30.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# bit 29 of a vector word (no-motion) is set only by the always-on edge stage, for the
+# vectors sent while the partition is off (Interface, Vector word)
+[[allow]]
+what = "constant_output"
+names = ["mv_data[29]"]
+reason = "the no-motion bit is set only by the top's edge stage; the partition's own vectors leave it low"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the eight chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"

@@ -41,3 +41,9 @@ lib = { slow = "$core_views/me_core_slow.lib", fast = "$core_views/me_core_fast.
 scheme = "synchroniser"
 from = ["vdd_me_good"]
 reason = "the load switch's power-good pin is asynchronous to clk"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains on clk and pclk are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"

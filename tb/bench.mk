@@ -26,7 +26,7 @@ BENCH_VERILATOR_FLAGS := --binary --timing --top-module unadilla_me_tb --timesca
                          --threads 1 -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-lint -Wno-style \
                          -Mdir $(BENCH_OBJ) -o unadilla_me_tb
 
-.PHONY: bench bench-one bench-build
+.PHONY: bench bench-one bench-build bench-misses
 
 bench-build: $(BENCH_BINARY)
 
@@ -67,6 +67,14 @@ bench: $(BENCH_BINARY)
 	awk -v begin=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "bench: %.1f s for all runs\n", end - begin }'; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# runs that fail on the present RTL, listed in tb/pending and kept out of the signed-off list
+BENCH_MISSES := stall
+
+bench-misses: $(BENCH_BINARY)
+	@for test in $(BENCH_MISSES); do \
+	  $(bench_run); \
+	done
 
 bench-one: $(BENCH_BINARY)
 	@test -n "$(TEST)" || { echo "bench-one: give TEST=name"; exit 1; }

@@ -13,6 +13,9 @@ module unadilla_me_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int CONFIG_SETTLE_CYCLES = 64;
   localparam int POWER_WAIT_CYCLES = 20000;
+  // block_start comes 6 cycles after the core is given the last word, and the passes end at 213
+  localparam int SEARCH_MIDDLE_CYCLES = 100;
+  localparam int READY_HOLD_CYCLES = VECTOR_LATENCY + 300;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
@@ -37,9 +40,12 @@ module unadilla_me_tb;
 
   // pins
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  // both resets start released and are asserted 100 ps later, before the first clock
+  // edge, so that asynchronous resets see an edge: a netlist that starts from random or
+  // all-ones state is then in reset from that moment on, as the silicon is
+  logic rst_n = 1'b1;
   logic pclk = 1'b0;
-  logic presetn = 1'b0;
+  logic presetn = 1'b1;
   logic ref_valid = 1'b0;
   logic ref_ready;
   logic [31:0] ref_data = '0;
@@ -137,6 +143,12 @@ module unadilla_me_tb;
     forever #10000 pclk = ~pclk;
   end
 
+  initial begin
+    #100;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
+
   // case
   string test_name = "";
   string case_folder;
@@ -163,6 +175,7 @@ module unadilla_me_tb;
   int unsigned gap_one_in = 8;
   logic stall_run = 1'b0;
   logic stall_window = 1'b0;
+  logic ready_held = 1'b0;
   logic latency_checked = 1'b1;
   logic latency_figures = 1'b1;
   logic block_figure = 1'b0;
@@ -222,6 +235,8 @@ module unadilla_me_tb;
   logic clk_reset_seen = 1'b0;
   logic clk_reset_reported = 1'b0;
   logic apb_reset_reported = 1'b0;
+  logic pclk_reset_seen = 1'b0;
+  logic power_followed = 1'b0;
   logic request_previous = 1'b0;
   logic good_seen_low = 1'b1;
   int request_rises = 0;
@@ -235,6 +250,7 @@ module unadilla_me_tb;
   logic ref_driver_done = 1'b0;
   logic tile_driver_done = 1'b0;
   logic gaps_held = 1'b0;
+  logic streams_paused = 1'b0;
   int unsigned ref_seed = 32'h1234_5679;
   int unsigned tile_seed = 32'h0BAD_F00D;
   int unsigned stall_seed = 32'h2468_ACE1;
@@ -337,7 +353,7 @@ module unadilla_me_tb;
     int mv_sum;
     int base;
 
-    case_folder = {"tests/cases/", test_name};
+    case_folder = {"tests/cases/", (test_name == "stall") ? "backpressure" : test_name};
     load_words("frames.hex", frames_memory, frames_words);
     load_words("ref.hex", ref_memory, ref_count);
     load_words("tile.hex", tile_memory, tile_count);
@@ -410,7 +426,7 @@ module unadilla_me_tb;
         expected_falls = 1;
         expected_owners = "cR c e cR";
       end
-      "backpressure": begin
+      "backpressure", "stall": begin
         stall_run = 1'b1;
         latency_checked = 1'b0;
         latency_figures = 1'b0;
@@ -422,7 +438,7 @@ module unadilla_me_tb;
         expected_owners = "cR c";
       end
       "geometry_tall": expected_owners = "cR";
-      "flash": expected_owners = "cR c c c c c c c";
+      "flash": expected_owners = "cR c c c c c c c cR c c c c c c";
       "power": begin
         latency_figures = 1'b0;
         expected_rises = 2;
@@ -621,10 +637,16 @@ module unadilla_me_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    // outputs and power pins are judged from the second edge in reset, since a reset
+    // synchroniser that starts low passes on no edge and its registers wait for the clock
     if (!rst_n) begin
       if (!clk_reset_seen) drop_owed_work();
+      else begin
+        check_reset_outputs();
+        if (!power_followed) request_previous = vdd_me_req;
+        power_followed = 1'b1;
+      end
       clk_reset_seen = 1'b1;
-      check_reset_outputs();
     end
     else begin
       clk_reset_seen = 1'b0;
@@ -639,7 +661,7 @@ module unadilla_me_tb;
       mv_hold_pending = mv_valid && !mv_ready;
       mv_hold_data = mv_data;
     end
-    check_power_pins();
+    if (power_followed) check_power_pins();
     if (!mv_ready) stall_count++;
     if (case_loaded && watchdog_cycles != 0 && cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run %s passed %0d cycles while %s; %0d vectors and %0d strobes owed, tile driver at frame %0d word %0d, reference driver at frame %0d word %0d",
@@ -650,11 +672,12 @@ module unadilla_me_tb;
   end
 
   always @(posedge pclk) begin
-    if (!presetn && pready && !apb_reset_reported) begin
+    if (!presetn && pclk_reset_seen && pready && !apb_reset_reported) begin
       fail("pready high during presetn");
       apb_reset_reported = 1'b1;
     end
     if (presetn) apb_reset_reported = 1'b0;
+    pclk_reset_seen = !presetn;
   end
 
   // stream drivers
@@ -670,6 +693,10 @@ module unadilla_me_tb;
       end
       for (int j = 0; j < ref_words(f); j++) begin
         @(negedge clk);
+        if (streams_paused) begin
+          ref_valid = 1'b0;
+          while (streams_paused) @(negedge clk);
+        end
         ref_seed = scramble(ref_seed);
         if (gap_one_in != 0 && !gaps_held && ref_seed % gap_one_in == 0) begin
           ref_valid = 1'b0;
@@ -701,6 +728,10 @@ module unadilla_me_tb;
       end
       for (int j = 0; j < TILE_WORDS * blocks(f); j++) begin
         @(negedge clk);
+        if (streams_paused) begin
+          tile_valid = 1'b0;
+          while (streams_paused) @(negedge clk);
+        end
         tile_seed = scramble(tile_seed);
         if (gap_one_in != 0 && !gaps_held && tile_seed % gap_one_in == 0) begin
           tile_valid = 1'b0;
@@ -731,7 +762,7 @@ module unadilla_me_tb;
         stall_seed = scramble(stall_seed);
         repeat (1 + stall_seed % 40) @(negedge clk);
       end
-      mv_ready = 1'b1;
+      mv_ready = !ready_held;
     end
   endtask
 
@@ -910,6 +941,30 @@ module unadilla_me_tb;
     end
   endtask
 
+  // every owed vector comes due while mv_ready is held low, so that the output stage holds
+  // three vectors at once. both streams pause from the last word that made the third vector
+  // owed: the core takes a further last word once its oldest vector has moved to the top's
+  // output register, and a fourth vector would then be owed at the pins.
+  task automatic hold_vector_ready(input int f, input logic pause_streams);
+    longint start;
+
+    scenario_step = $sformatf("waiting for %0d vectors owed in frame %0d", VECTORS_OWED_MAX, f);
+    start = cycle;
+    while (tiles_taken[f] == 0 || owed_vectors.size() < VECTORS_OWED_MAX) begin
+      @(posedge clk);
+      if (cycle - start > 100000) begin
+        fail($sformatf("timed out waiting for %0d vectors owed in frame %0d", VECTORS_OWED_MAX, f));
+        finish_run();
+      end
+    end
+    scenario_step = $sformatf("holding mv_ready low in frame %0d", f);
+    ready_held = 1'b1;
+    streams_paused = pause_streams;
+    wait_clk(READY_HOLD_CYCLES);
+    ready_held = 1'b0;
+    streams_paused = 1'b0;
+  endtask
+
   task automatic release_frame(input int f);
     logic [31:0] size;
 
@@ -1085,7 +1140,10 @@ module unadilla_me_tb;
         release_frame(0);
         release_frame(1);
         wait_vectors(1, 2);
-        wait_clk(60);
+        // with the eight cycles of the pulse task, the reset falls in the half pass of the block
+        // whose last word comes next
+        wait_tiles(1, tiles_taken[1] + 1);
+        wait_clk(SEARCH_MIDDLE_CYCLES - 8);
         pulse_clk_reset();
         wait_power(POWER_ON, POWER_WAIT_CYCLES);
         release_all_frames();
@@ -1127,6 +1185,17 @@ module unadilla_me_tb;
         while (request_falls == 0) @(posedge clk);
         wait_power(POWER_ON, POWER_WAIT_CYCLES);
         release_all_frames();
+      end
+      "backpressure": begin
+        setup_run(1'b1);
+        release_all_frames();
+        hold_vector_ready(1, 1'b1);
+      end
+      // the same hold with both streams running: the partition then takes a fourth tile
+      "stall": begin
+        setup_run(1'b1);
+        release_all_frames();
+        hold_vector_ready(1, 1'b0);
       end
       "bist": begin
         setup_run(1'b1);
