@@ -9,9 +9,12 @@ set_dont_use $dont_use
 # clock tree
 # the kit's fanout limit of 8 holds on clock nets too, so the leaves are clustered by
 # eight and the trunk is buffered every cts_buffer_distance. the SRAM clock pins are
-# sinks of the same tree.
+# sinks of the same tree, on a macro branch that gathers only the pins of one macro.
+# cts_delay_buffer_derate sets how far that branch is delayed to the registers' latency.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size 4 -macro_clustering_max_diameter $cts_macro_cluster_diameter \
+  -delay_buffer_derate $cts_delay_buffer_derate \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets \
   -dont_use_dummy_load
 detailed_placement

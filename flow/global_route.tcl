@@ -61,10 +61,11 @@ foreach {layer adjustment} $routing_adjustments {
 # a few overflowing cells are left to the detailed router; the report gives their count
 global_route -guide_file $out/5_route.guide -congestion_report_file $out/5_route.congestion.rpt -allow_congestion -verbose
 
-# timing and antennas are not repaired here. on this partition repair_timing on
-# global-route parasitics made no move in ten minutes, and each round of antenna repair
-# rerouted 24,000 nets through the congested cells for about five minutes without end,
-# so both are left to the routed database.
+# timing and antennas are not repaired here. on this partition repair_design on
+# global-route parasitics had not finished its first pass after 25 minutes (run 022),
+# repair_timing made no move in ten (run 019), and each round of antenna repair rerouted
+# 24,000 nets through the congested cells without end, so all three are left to the
+# routed database.
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -73,6 +73,12 @@ set scan_chains {clk 8}
 
 # clock tree
 set cts_cluster_diameter 60
+set cts_macro_cluster_diameter 100
+# the SRAMs' branch is not delayed: in run 021 its delay buffers were legalized on both
+# sides of the west column's SRAM stack, each hop was routed round the stack with up to
+# 0.8 pF, and the SRAM clocks arrived up to 9.5 ns late. an SRAM clocked ahead of the
+# registers gives its read path, which binds, more time.
+set cts_delay_buffer_derate 0
 set cts_buffer_distance 200
 set hold_margin 0.05
 

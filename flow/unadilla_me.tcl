@@ -68,6 +68,10 @@ set scan_chains {clk 1 pclk 1}
 
 # clock tree
 set cts_cluster_diameter 60
+set cts_macro_cluster_diameter 100
+# the top's registers are balanced to the partition's insertion delay, which its timing
+# views give as the clock pin's clock tree path
+set cts_delay_buffer_derate 1.0
 set cts_buffer_distance 200
 set hold_margin 0.05
 

@@ -27,3 +27,6 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 018,me_core,5e0486f,global route (stopped: region adjustment wrapped),,,,,,,15683,,018-region-adjustment.rst
 019,me_core,5e0486f,global route (stopped: antenna rounds did not end),,,,-0.357,,,585,,019-global-route-repairs.rst
 020,me_core,711a6c5,detailed route (stopped: DRT-1231 after antenna repair),,3183580,58,-0.280,-0.418,0.011,443,15,020-first-detailed-route.rst
+021,me_core,0d3b87c,routed and signed off (signoff FAIL),,3185752,58,-5.795,-2038,-5.665,443,3,021-fill-after-routing.rst
+022,me_core,6bf95b2,routed (0 violations),,3182047,58,-5.457,-249.6,-0.537,159,0,022-routed-both-levels.rst
+022,unadilla_me,6bf95b2,routed (0 violations),,5605229,94,0.193,0,-0.485,0,0,022-routed-both-levels.rst

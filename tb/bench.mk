@@ -68,7 +68,7 @@ bench: $(BENCH_BINARY)
 	echo "bench: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# runs that fail on the present RTL, listed in tb/pending and kept out of the signed-off list
+# runs that fail on the present RTL, listed in signoff/pending and kept out of the signed-off list
 BENCH_MISSES := stall
 
 bench-misses: $(BENCH_BINARY)
