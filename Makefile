@@ -70,8 +70,8 @@ signoff-top: signoff-core unadilla_me-final unadilla_me-abstract
 	$(SIGNOFF) run signoff/unadilla_me.toml -j $(SIGNOFF_CORES)
 
 signoff-own: signoff-top
-	$(MAKE) flat-timing flat-timing-negative utilization scan-shift scan-shift-negative
-	$(MAKE) four-state power-cycle SIM_DESIGN=netlist
+	$(MAKE) flat-timing flat-timing-negative utilization flow-check-negative scan-shift scan-shift-negative
+	$(MAKE) four-state four-state-negative power-cycle SIM_DESIGN=netlist
 
 # utilization over both routed levels, with the rest of the floorplan and scan targets
 utilization: me_core-final unadilla_me-final

@@ -32,6 +32,24 @@ timing views alone). The sign-off command extracts each level again for its slow
 typical and fast corners and keeps those parasitics under
 ``build/signoff/<level>/parasitics/``.
 
+Clock insertion
+---------------
+
+``me_core``'s clock tree gives its registers these arrivals from its ``clk`` pin
+(run 022, routed and extracted, written into the clock pin's clock tree path arcs
+of its timing views):
+
+========  =========  =========  ==========
+corner    earliest   latest     mean
+========  =========  =========  ==========
+slow      2.081 ns   3.538 ns   2.427 ns
+typ       1.371 ns   2.587 ns   1.617 ns
+fast      0.980 ns   2.044 ns   1.162 ns
+========  =========  =========  ==========
+
+The top's tree balances its registers to these figures. The partition's SRAMs are
+clocked ahead of its registers by design, since their read paths bind.
+
 Supplies
 --------
 

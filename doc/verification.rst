@@ -99,12 +99,15 @@ command                                     effect
 ==========================================  ================================================
 ``make four-state``                         four-state reset on the RTL
 ``make power-cycle``                        power cycle on the RTL
-``make four-state SIM_DESIGN=netlist``      four-state reset on the synthesized netlists
-``make power-cycle SIM_DESIGN=netlist``     power cycle on the synthesized netlists
+``make four-state SIM_DESIGN=netlist``      four-state reset on the routed netlists
+``make power-cycle SIM_DESIGN=netlist``     power cycle on the routed netlists
+``make four-state-negative``                four-state reset on a routed top whose
+                                            ``vdd_me_req`` buffer has no input, which
+                                            must fail
 ==========================================  ================================================
 
 ``SIM_TOP_NETLIST`` and ``SIM_CORE_NETLIST`` default to
-``build/flow/unadilla_me/1_synth.v`` and ``build/flow/me_core/1_synth.v``, which
+``build/flow/unadilla_me/6_final.v`` and ``build/flow/me_core/6_final.v``, which
 the flow's rules bring up to date first. The top's netlist instantiates
 ``me_core``, and the partition's netlist supplies it. Setting both to other
 files, such as the final netlists, runs the checks on those.
@@ -122,8 +125,17 @@ and flattens it, with no optimization. An ``if`` on an unknown condition then
 becomes a multiplexer that merges both values where the written RTL would take
 the ``else`` branch.
 
-A four-state run takes under a second on the RTL and about 5 s on the
-netlists, after a build of a few seconds. A full power cycle takes about 20 s on
+A four-state run takes under a second on the RTL and about 6 s on the
+netlists, after a build of a few seconds.
+
+On the routed netlists (run 023) the power cycle fails its latency checks: every
+vector comes 699 cycles after its tile and every ``stat_frame_done`` 299 cycles
+after the last tile word, one cycle early, while the vectors' values, the unknown
+state while VDD_ME is off and the clamps all pass. The same netlists pass the
+sign-off command's gate-level runs, whose bench checks the same latencies. The
+likely cause is a race in Icarus between the kit's zero-delay clock-gate latch and
+the flops that drive its enable through fewer clock buffers; it is not yet
+confirmed, and the run stands as a listed miss. A full power cycle takes about 20 s on
 the RTL and about 250 s on the netlists, where Icarus evaluates the partition's
 70,000 cells at some 20 cycles a second while the search runs.
 

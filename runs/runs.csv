@@ -30,3 +30,4 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 021,me_core,0d3b87c,routed and signed off (signoff FAIL),,3185752,58,-5.795,-2038,-5.665,443,3,021-fill-after-routing.rst
 022,me_core,6bf95b2,routed (0 violations),,3182047,58,-5.457,-249.6,-0.537,159,0,022-routed-both-levels.rst
 022,unadilla_me,6bf95b2,routed (0 violations),,5605229,94,0.193,0,-0.485,0,0,022-routed-both-levels.rst
+023,both,8c69bcd,sign-off (me_core -9.541 setup; top hold -0.199),,,55.0,-9.541,-924.6,-0.590,,0,023-first-signoff.rst

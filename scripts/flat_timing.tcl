@@ -111,6 +111,11 @@ foreach line [split [string trim $text] \n] {
     } else {
       lappend unannotated $name
     }
+  } elseif {$kind eq "partial" && $listed(partial) > 0 && [regexp {^  (\S+)$} $line -> name]} {
+    # the loads that a partially annotated driver's parasitics do not reach
+    if {![llength [get_pins -quiet $name]]} {
+      stop "the annotation report names $name, which the design does not hold"
+    }
   } else {
     stop "unexpected line in the annotation report: $line"
   }

@@ -72,3 +72,17 @@ four-state: $(SIM_DIR)/four_state.vvp
 
 power-cycle: $(SIM_DIR)/power_cycle.vvp
 	$(call sim_run,power_cycle,+case=$(SIM_CASE),POWER-CYCLE)
+
+# the four-state run must fail on a top netlist whose vdd_me_req buffer has no input
+.PHONY: four-state-negative
+four-state-negative: $(SIM_TOP_NETLIST) $(SIM_CORE_NETLIST)
+	@mkdir -p build/sims/negative
+	$(SIM_PYTHON) tests/sim/cut_output.py $(SIM_TOP_NETLIST) vdd_me_req build/sims/negative/unadilla_me.v
+	@if $(MAKE) --no-print-directory four-state SIM_DESIGN=netlist SIM_DIR=build/sims/negative \
+	    SIM_TOP_NETLIST=build/sims/negative/unadilla_me.v > build/sims/negative/four_state.out 2>&1; then \
+	  cat build/sims/negative/four_state.out; echo "four-state-negative: the cut netlist passed"; exit 1; \
+	elif ! grep -q 'vdd_me_req' build/sims/negative/four_state.log; then \
+	  cat build/sims/negative/four_state.out; echo "four-state-negative: the run failed for another reason"; exit 1; \
+	else \
+	  grep ' FAIL' build/sims/negative/four_state.log | head -n 3; echo "four-state-negative: the cut netlist fails, as it must"; \
+	fi

@@ -7,8 +7,8 @@ IDENTIFIER = r"(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
 MODULE = re.compile(r"^module\s+" + IDENTIFIER + r"\s*\(")
 PORT = re.compile(r"^\s+(input|output)\s+(?:signed\s+)?(?:\[(\d+):(\d+)\]\s+)?" + IDENTIFIER + r"\s*;")
 REGISTER = re.compile(r"^\s+reg\s+(?:signed\s+)?(?:\[(\d+):(\d+)\]\s+)?" + IDENTIFIER + r"\s*(?:\[(\d+):(\d+)\])?\s*;")
-INSTANCE = re.compile(r"^\s+" + IDENTIFIER + r"\s+" + IDENTIFIER + r"\s*\($")
-PIN = re.compile(r"^\s+\.(\w+)\((.*)\),?$")
+INSTANCE = re.compile(r"^\s+" + IDENTIFIER + r"\s+" + IDENTIFIER + r"\s*\((.*)$")
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 MACRO_SIZE = re.compile(r"_(\d+)x(\d+)_")
 
 
@@ -36,11 +36,12 @@ def read_modules(paths):
             if line.startswith("endmodule"):
                 module = None
                 continue
+            # yosys writes a pin a line, openroad starts on the instance's own line
             if instance is not None:
-                match = PIN.match(line)
-                if match:
-                    instance[2][match.group(1)] = match.group(2)
-                elif line.strip() == ");":
+                text.append(line)
+                if line.strip().endswith(");"):
+                    for match in PIN.finditer(" ".join(text)):
+                        instance[2][match.group(1)] = match.group(2).strip()
                     module.instances.append(instance)
                     instance = None
                 continue
@@ -58,6 +59,12 @@ def read_modules(paths):
             match = INSTANCE.match(line)
             if match and match.group(1) not in ("module", "assign", "always", "if", "else"):
                 instance = (match.group(1), match.group(2), {})
+                text = [match.group(3)]
+                if match.group(3).strip().endswith(");"):
+                    for pin in PIN.finditer(match.group(3)):
+                        instance[2][pin.group(1)] = pin.group(2).strip()
+                    module.instances.append(instance)
+                    instance = None
     return modules
 
 
