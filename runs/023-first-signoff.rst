@@ -33,7 +33,15 @@ mutants, and failed hold by 0.199 ns (``u_core/bist_fail[8]`` into
 two chain outputs, its crossings (76 unlisted configuration crossings) and its
 structure (the register map's unused bits). The crossings and structure entries were
 then written from the run's drafts and the netlist, and a run of those two checks alone
-(``build/signoff/try_top_cdc``) passed both.
+(``build/signoff/try_top_cdc``) passed both. The memory shortage also killed one of the
+top's DRC decks::
+
+    error run: klayout exited with -9: no output; see .../unadilla_me/drc/extra4.log
+
+and its LVS and levels checks failed for want of a partition run that passes. The top's
+verdict was FAIL, with its recorded figures in ``runs/signoff.csv`` (setup +0.591 ns,
+hold -0.361 ns, power figure 7.37 mW). In the partition's rerun, LVS passed (12 of
+12).
 
 The project's own checks on the routed levels:
 
