@@ -40,8 +40,10 @@ top's DRC decks::
 
 and its LVS and levels checks failed for want of a partition run that passes. The top's
 verdict was FAIL, with its recorded figures in ``runs/signoff.csv`` (setup +0.591 ns,
-hold -0.361 ns, power figure 7.37 mW). In the partition's rerun, LVS passed (12 of
-12).
+hold -0.361 ns, power figure 7.37 mW). In the partition's rerun of its last checks, LVS (12 of 12), IR (2 of 2),
+rtl (6 of 6) and mutants (2 of 2) passed; its DRC deck was still running when this pass
+ended, so the partition's DRC on this GDS is not judged (run 021's GDS, with the same
+cells and a different grid, had 0 violations in 862 rules).
 
 The project's own checks on the routed levels:
 

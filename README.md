@@ -36,13 +36,13 @@ partition owe a fourth vector (the bench's run `stall`, a listed miss).
 | core clock, slow corner | 8.333 ns, 0.25 ns setup uncertainty, 5% OCV | `me_core` -9.541 ns (1,087 of 23,520 endpoints); top met; flat -9.744 ns | run 023 |
 | hold | 0.05 ns uncertainty | `me_core` -0.590 ns (slow), -0.457 ns (fast); top -0.199 ns, outputs -0.361 ns | run 023 |
 | clocks | propagated, fanout 8, ports near the mean arrival | `me_core` 5 port registers 0.73 ns from the mean (limit 0.5), 19 clock pins over the slew limit at typ; top passes | run 023 |
-| static IR drop | under 2% at 1.25 times the workload's power | passes at the top, fed at the 402 VDD_ME, 408 VSS and 272 VDD crossings of the plan's straps | run 023 |
+| static IR drop | under 2% at 1.25 times the workload's power | passes at both levels; the top fed at the 402 VDD_ME, 408 VSS and 272 VDD crossings of the plan's straps | run 023 |
 | utilization | 53% over both levels | 55.0%; a core of 3509.76 x 1753.92 um gives 53% | run 022 |
 | cells | estimate 27,000 switched and 4,000 always-on | 78,096 and 2,089 at first synthesis; 80,331 and 2,808 placed | runs 001, 014 |
 | full scan | every flop a scan flop, chains within one domain | 8 chains of 1,317 flops in `me_core`, 434 on `clk` and 216 on `pclk` in the top; shift simulation passes on the routed netlists | run 023 |
 | isolation | every net leaving VDD_ME clamped from always-on logic | AND clamp on every `me_core` output; power-cycle simulation passes on the RTL, fails its latency checks on the routed netlists in Icarus (listed) | runs 013, 023 |
 | bench | self-checking, bit-exact against the model | 12 of 12 runs pass; gate-level runs pass on both levels' synthesised and routed netlists; coverage and mutants pass at both levels (100% of lines, 99.8% of branches; 27 of 30 and 18 of 20 mutants at the partition, in a run of those checks alone) | run 023 |
-| DRC and LVS | none | `me_core` LVS passes; router and antenna checks clean at both levels; the top's DRC deck was killed for memory and its LVS waits for the partition's own pass | run 023 |
+| DRC and LVS | none | `me_core` LVS passes, its DRC on this GDS not yet judged; router and antenna checks clean at both levels; the top's DRC deck was killed for memory and its LVS waits for the partition's own pass | run 023 |
 
 The figures come from the runs named in the last column, recorded in
 `runs/runs.csv` with the RTL they were run on. The partition is about 2.6 times
