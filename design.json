@@ -86,7 +86,8 @@
       "+test=power",
       "+test=bist",
       "+test=candidates_far",
-      "+test=edges"
+      "+test=edges",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

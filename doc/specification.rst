@@ -216,6 +216,13 @@ block starts at the same offset from its last word, and the vector is ready
 long before its time. While ``mv_ready`` is low, both input streams stall,
 vectors wait in the output stage and the latency is not guaranteed.
 
+The top applies the last two rules at its pins as well. The core counts a vector
+as sent once the top's output ports take it, and those ports hold up to two
+words while ``mv_ready`` is low, so the top counts a vector as owed until its
+transfer at the pins and takes a tile's last word only while fewer than three
+are owed. It also holds both streams while ``mv_ready`` is low, whoever owns
+them.
+
 The core takes no reference word of frame ``k+1`` before its own
 ``stat_frame_done`` strobe of frame ``k``.
 

@@ -26,6 +26,7 @@ module me_edge_stage (
   output logic        tile_continue_ready,
   output logic        tile_start_ready,
   output logic        tile_spaced,
+  output logic        tile_vector_room,
 
   output logic        mv_valid,
   output logic [31:0] mv_data,
@@ -192,6 +193,7 @@ module me_edge_stage (
   assign tile_continue_ready = mv_ready_seen & (~tile_may_be_last | (spacing >= 8'd238 & vectors_owed < 4'd3));
   assign tile_start_ready    = mv_ready_seen;
   assign tile_spaced         = ~tile_may_be_last | spacing >= 8'd238;
+  assign tile_vector_room    = ~tile_may_be_last | vectors_owed < 4'd3;
 
   // vector timers: a tile last word at the pins in cycle t is seen in t + 1 and leaves here in t + 699
   logic [2:0]      slot_valid;

@@ -5,6 +5,7 @@ module me_port_out (
   input  logic        in_valid,
   input  logic [31:0] in_data,
   output logic        in_ready,
+  output logic [1:0]  held,
 
   output logic        mv_valid,
   output logic [31:0] mv_data,
@@ -32,6 +33,9 @@ module me_port_out (
   assign in_ready = ~skid_valid;
   assign out_free = ~mv_valid | mv_ready;
   assign in_take  = in_valid & in_ready;
+
+  // words taken and not yet sent at the pins
+  assign held = 2'(mv_valid) + 2'(skid_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

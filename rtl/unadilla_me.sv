@@ -290,6 +290,8 @@ module unadilla_me (
   logic [31:0] merged_data;
   logic        merged_ready;
   logic [3:0]  vectors_owed;
+  logic [1:0]  vectors_held;
+  logic [3:0]  vectors_at_pins;
   logic        core_active;
   logic        frame_open;
 
@@ -343,6 +345,11 @@ module unadilla_me (
   // edge stage
   logic mv_ready_seen;
   logic edge_stat_frame_done;
+  logic tile_vector_room;
+
+  // a vector is owed at the pins from its tile's last word until its transfer at mv_ready;
+  // the merge hands it to the output ports, which may hold two while mv_ready is low
+  assign vectors_at_pins = vectors_owed + 4'(vectors_held);
 
   me_edge_stage u_edge (
     .clk                 (clk),
@@ -350,7 +357,7 @@ module unadilla_me (
     .cfg_blocks_wide     (cfg_blocks_wide),
     .cfg_blocks_high     (cfg_blocks_high),
     .mv_ready_seen       (mv_ready_seen),
-    .vectors_owed        (vectors_owed),
+    .vectors_owed        (vectors_at_pins),
     .ref_transfer        (ref_transfer),
     .ref_sof             (ref_word_sof),
     .ref_to_edge         (ref_to_edge),
@@ -369,6 +376,7 @@ module unadilla_me (
     .tile_continue_ready (edge_tile_continue),
     .tile_start_ready    (edge_tile_start),
     .tile_spaced         (tile_spaced),
+    .tile_vector_room    (tile_vector_room),
     .mv_valid            (edge_mv_valid),
     .mv_data             (edge_mv_data),
     .mv_ready            (edge_mv_ready),
@@ -382,6 +390,7 @@ module unadilla_me (
     .in_valid        (merged_valid),
     .in_data         (merged_data),
     .in_ready        (merged_ready),
+    .held            (vectors_held),
     .mv_valid        (mv_valid),
     .mv_data         (mv_data),
     .mv_ready        (mv_ready),
@@ -420,8 +429,12 @@ module unadilla_me (
   end
 
   assign stream_hold     = bist_pulse | bist_armed | bist_start | bist_started;
-  assign ref_ready_next  = ref_granted & ~stream_hold;
-  assign tile_ready_next = tile_granted & ~stream_hold;
+  // both streams stall while mv_ready is low, whoever owns them, and a tile's last word is
+  // taken only while fewer than three vectors are owed at the pins. the partition's own
+  // rule counts its vectors only until the output ports take them, so without this it
+  // took a fourth last word during a long stall with a vector waiting at the pins.
+  assign ref_ready_next  = ref_granted & ~stream_hold & mv_ready_seen;
+  assign tile_ready_next = tile_granted & ~stream_hold & mv_ready_seen & tile_vector_room;
 
   // status and events for the registers
   assign status = {core_bist_fail, power_fault, core_active, core_bist_done, core_bist_busy, good, power_state};

@@ -3,7 +3,7 @@ BENCH_OBJ ?= $(BENCH_DIR)/obj
 BENCH_BINARY := $(BENCH_OBJ)/unadilla_me_tb
 BENCH_PERIOD_NS ?= 8.333
 BENCH_TESTS := workload reset_clk reset_apb backpressure geometry_small geometry_wide \
-               geometry_tall flash power bist candidates_far edges
+               geometry_tall flash power bist candidates_far edges stall
 VERILATOR ?= verilator
 
 # rtl file list
@@ -69,9 +69,10 @@ bench: $(BENCH_BINARY)
 	test $$failed -eq 0
 
 # runs that fail on the present RTL, listed in signoff/pending and kept out of the signed-off list
-BENCH_MISSES := stall
+BENCH_MISSES :=
 
 bench-misses: $(BENCH_BINARY)
+	@test -n "$(BENCH_MISSES)" || echo "bench: no listed misses"
 	@for test in $(BENCH_MISSES); do \
 	  $(bench_run); \
 	done
