@@ -86,8 +86,7 @@
       "+test=power",
       "+test=bist",
       "+test=candidates_far",
-      "+test=edges",
-      "+test=stall"
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,7 +3,7 @@ BENCH_OBJ ?= $(BENCH_DIR)/obj
 BENCH_BINARY := $(BENCH_OBJ)/unadilla_me_tb
 BENCH_PERIOD_NS ?= 8.333
 BENCH_TESTS := workload reset_clk reset_apb backpressure geometry_small geometry_wide \
-               geometry_tall flash power bist candidates_far edges stall
+               geometry_tall flash power bist candidates_far edges
 VERILATOR ?= verilator
 
 # rtl file list

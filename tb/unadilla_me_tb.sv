@@ -353,7 +353,7 @@ module unadilla_me_tb;
     int mv_sum;
     int base;
 
-    case_folder = {"tests/cases/", (test_name == "stall") ? "backpressure" : test_name};
+    case_folder = {"tests/cases/", test_name};
     load_words("frames.hex", frames_memory, frames_words);
     load_words("ref.hex", ref_memory, ref_count);
     load_words("tile.hex", tile_memory, tile_count);
@@ -426,7 +426,7 @@ module unadilla_me_tb;
         expected_falls = 1;
         expected_owners = "cR c e cR";
       end
-      "backpressure", "stall": begin
+      "backpressure": begin
         stall_run = 1'b1;
         latency_checked = 1'b0;
         latency_figures = 1'b0;
@@ -1186,16 +1186,12 @@ module unadilla_me_tb;
         wait_power(POWER_ON, POWER_WAIT_CYCLES);
         release_all_frames();
       end
+      // a hold with the streams paused, then one with both streams running
       "backpressure": begin
         setup_run(1'b1);
         release_all_frames();
         hold_vector_ready(1, 1'b1);
-      end
-      // the same hold with both streams running: the partition then takes a fourth tile
-      "stall": begin
-        setup_run(1'b1);
-        release_all_frames();
-        hold_vector_ready(1, 1'b0);
+        hold_vector_ready(2, 1'b0);
       end
       "bist": begin
         setup_run(1'b1);

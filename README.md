@@ -69,7 +69,7 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
 |---|---|
 | `make model` | cycle model and the reference model's checks |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make bench` | builds the testbench with Verilator and runs its thirteen runs |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-misses` | runs the bench's listed misses, which fail on the present RTL (none at present) |
 | `make flow` | both levels to GDS and their views, `me_core` first |
 | `make picture` | the layout picture of both routed levels |
