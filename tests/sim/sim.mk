@@ -16,7 +16,6 @@ sim_srams := $(sim_kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bis
              $(sim_kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
              $(sim_kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
              $(sim_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-sim_kit_models := $(sim_srams) $(sim_kit)/sg13g2_stdcell/verilog/sg13g2_udp.v $(sim_cells)
 sim_rtl := $(patsubst rtl/%,$(SIM_RTL_DIR)/%,$(shell grep -o 'rtl/[A-Za-z0-9_]*\.sv' design.json))
 sim_benches := tests/sim/bench_pins.svh tb/load_switch.sv
 
@@ -34,6 +33,16 @@ else
 $(error SIM_DESIGN is rtl or netlist, not $(SIM_DESIGN))
 endif
 
+# netlist runs give every flop output 100 ps. the kit's flops have no clock-to-q delay, and in
+# zero delay the top's flops see the routed clock about thirty buffers after the partition's,
+# so without it they took the partition's outputs of the same edge, one cycle early.
+ifeq ($(SIM_DESIGN),netlist)
+sim_cell_models := $(SIM_DIR)/sg13g2_stdcell.v
+else
+sim_cell_models := $(sim_cells)
+endif
+sim_kit_models := $(sim_srams) $(sim_kit)/sg13g2_stdcell/verilog/sg13g2_udp.v $(sim_cell_models)
+
 .PHONY: four-state power-cycle
 
 $(SIM_DIR)/me_core.v $(SIM_DIR)/always_on.v &: tests/sim/elaborate.tcl $(sim_rtl)
@@ -41,11 +50,17 @@ $(SIM_DIR)/me_core.v $(SIM_DIR)/always_on.v &: tests/sim/elaborate.tcl $(sim_rtl
 	@SIM_OUT=$(SIM_DIR) SIM_RTL="$(sim_rtl)" $(SIM_YOSYS) -q -c tests/sim/elaborate.tcl -l $(SIM_DIR)/elaborate.log > /dev/null \
 	  || { tail -n 20 $(SIM_DIR)/elaborate.log; echo "sim: elaboration failed, see $(SIM_DIR)/elaborate.log"; exit 1; }
 
+$(SIM_DIR)/sg13g2_stdcell.v: $(sim_cells)
+	@mkdir -p $(SIM_DIR)
+	@awk '/^module sg13g2_s?df/ { flop = 1 } /^endmodule/ { flop = 0 } \
+	  flop && /^\tbuf \(Q(_N)?, / { sub(/buf \(/, "buf #0.1 (") } { print }' $< > $@
+	@test $$(grep -c 'buf #0.1 (Q' $@) -gt 0 || { rm -f $@; echo "sim: no flop outputs found in $<"; exit 1; }
+
 $(SIM_DIR)/state_lists.svh: tests/sim/state_lists.py $(sim_design)
 	@mkdir -p $(SIM_DIR)
 	@$(SIM_PYTHON) tests/sim/state_lists.py $(sim_lists_inputs) --cells $(sim_cells) --srams $(sim_srams) --output $@
 
-$(SIM_DIR)/%.vvp: tests/sim/%_tb.sv $(sim_benches) $(SIM_DIR)/state_lists.svh $(sim_design)
+$(SIM_DIR)/%.vvp: tests/sim/%_tb.sv $(sim_benches) $(SIM_DIR)/state_lists.svh $(sim_design) $(sim_cell_models)
 	@$(IVERILOG) -g2012 -DFUNCTIONAL -I $(SIM_DIR) -I tests/sim -s $*_tb -o $@ $< tb/load_switch.sv $(sim_sources) \
 	  $(sim_kit_models) > $(SIM_DIR)/$*.build.log 2>&1 \
 	  || { grep -v -e 'sorry: ifnone' -e 'sorry: constant selects' $(SIM_DIR)/$*.build.log | tail -n 20; \
