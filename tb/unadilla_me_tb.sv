@@ -13,8 +13,9 @@ module unadilla_me_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int CONFIG_SETTLE_CYCLES = 64;
   localparam int POWER_WAIT_CYCLES = 20000;
-  // block_start comes 6 cycles after the core is given the last word, and the passes end at 213
-  localparam int SEARCH_MIDDLE_CYCLES = 100;
+  // block_start comes 6 cycles after the core is given the last word, and the passes end at 213.
+  // the select forms the fine pass's keys in the cycle 215 after the last word at the pins.
+  localparam int FINE_FORM_CYCLES = 215;
   localparam int READY_HOLD_CYCLES = VECTOR_LATENCY + 300;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -180,6 +181,7 @@ module unadilla_me_tb;
   logic latency_figures = 1'b1;
   logic block_figure = 1'b0;
   logic frame_count_checked = 1'b1;
+  // BIST done is owed in IRQ_STATUS at the end of the run
   logic bist_expected = 1'b0;
   int expected_rises = 1;
   int expected_falls = 0;
@@ -447,6 +449,8 @@ module unadilla_me_tb;
       end
       "bist": begin
         bist_expected = 1'b1;
+        expected_rises = 2;
+        expected_falls = 1;
         expected_owners = "cR cR c";
       end
       "candidates_far": expected_owners = "cR c c";
@@ -1104,6 +1108,7 @@ module unadilla_me_tb;
     start = cycle;
     while (status[3] || !status[4]) begin
       read_status(status);
+      if (busy_seen && !status[3] && !status[4]) fail($sformatf("STATUS %08h shows BIST neither busy nor done after busy", status));
       if (status[3]) begin
         busy_last_cycle = cycle;
         poll_cycle.push_back(cycle);
@@ -1133,6 +1138,51 @@ module unadilla_me_tb;
     end
   endtask
 
+  // STATUS is read every fourth pclk cycle and the crossing moves the end of BIST against the
+  // polls, so each further run starts its polls one pclk cycle later, and one of the runs reads
+  // STATUS in the cycle in which busy falls and done rises
+  task automatic run_bist_again(input int phase);
+    logic [31:0] status;
+    logic busy_seen;
+    longint start;
+
+    scenario_step = $sformatf("running BIST again with %0d pclk cycles of delay", phase);
+    apb_write(ADDRESS_CONTROL, 32'h3);
+    repeat (phase) @(posedge pclk);
+    busy_seen = 1'b0;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[3]) begin
+        busy_seen = 1'b1;
+      end
+      else if (busy_seen) begin
+        if (!status[4]) fail($sformatf("STATUS %08h shows BIST neither busy nor done after busy", status));
+        break;
+      end
+      if (cycle - start > 400000) begin
+        fail(busy_seen ? "BIST did not finish" : "STATUS never showed BIST busy");
+        finish_run();
+      end
+    end
+    if (!status[5]) fail($sformatf("STATUS %08h: BIST done without pass", status));
+    apb_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h1FFF, "BIST_FAIL");
+  endtask
+
+  // the core's reset must clear BIST done, so a wake after BIST raises no BIST done event
+  task automatic cycle_power_after_bist();
+    apb_write(ADDRESS_IRQ_STATUS, 32'h4);
+    apb_expect(ADDRESS_IRQ_STATUS, 32'h0, 32'h4, "IRQ_STATUS after clearing BIST done");
+    apb_write(ADDRESS_CONTROL, 32'h0);
+    wait_power(POWER_OFF, POWER_WAIT_CYCLES);
+    apb_write(ADDRESS_CONTROL, 32'h1);
+    wait_power(POWER_ON, POWER_WAIT_CYCLES);
+    wait_clk(CONFIG_SETTLE_CYCLES);
+    apb_expect(ADDRESS_IRQ_STATUS, 32'h0, 32'h4, "IRQ_STATUS BIST done after the core was woken again");
+    apb_expect(ADDRESS_STATUS, 32'h0, 32'h38, "STATUS BIST bits after the core was woken again");
+    bist_expected = 1'b0;
+  endtask
+
   task automatic run_scenario();
     case (test_name)
       "reset_clk": begin
@@ -1140,10 +1190,11 @@ module unadilla_me_tb;
         release_frame(0);
         release_frame(1);
         wait_vectors(1, 2);
-        // with the eight cycles of the pulse task, the reset falls in the half pass of the block
-        // whose last word comes next
+        // with the eight cycles of the pulse task, the reset falls in the cycle in which the
+        // select forms the fine keys of the block whose last word comes next, so that a pass
+        // flag kept through the reset would fill a vector slot after the wake
         wait_tiles(1, tiles_taken[1] + 1);
-        wait_clk(SEARCH_MIDDLE_CYCLES - 8);
+        wait_clk(FINE_FORM_CYCLES - 8);
         pulse_clk_reset();
         wait_power(POWER_ON, POWER_WAIT_CYCLES);
         release_all_frames();
@@ -1198,6 +1249,11 @@ module unadilla_me_tb;
         release_frame(0);
         run_bist();
         release_all_frames();
+        wait_vectors(frame_count - 1, blocks(frame_count - 1));
+        wait_frame_closed(frame_count - 1);
+        wait_clk(16);
+        for (int phase = 0; phase < 6; phase++) run_bist_again(phase);
+        cycle_power_after_bist();
       end
       default: begin
         setup_run(1'b1);
