@@ -23,7 +23,12 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 # insertion delay
 # write_timing_model gives the clock pin clock tree path arcs, which the top's tree
 # builder balances to. the registers' mean arrival is printed beside them for the record.
-puts [format "mean clock arrival at the registers, %s corner: %.3f ns" $corner [mean_clock_arrival clk]]
+set mean [mean_clock_arrival clk]
+puts [format "mean clock arrival at the registers, %s corner: %.3f ns" $corner $mean]
+# the top's tree builder reads the mean beside the view, to balance to it (flow/cts.tcl)
+set file [open $views/${level}_$corner.mean w]
+puts $file [format "%.4f" $mean]
+close $file
 report_clock_latency -digits 3
 if {$corner ne "slow"} {
   exit

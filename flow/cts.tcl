@@ -6,6 +6,32 @@ read_sdc $sdc_func
 source $rc_setup
 set_dont_use $dont_use
 
+# a hardened block's view gives its latest clock tree path, to which the tree builder
+# delays the registers. the block's port registers stand near the mean arrival of its
+# registers, and in run 023 the top's registers, balanced to the latest path (3.54 ns at
+# the slow corner against a mean of 2.43), launched 0.97 ns after the partition's. with
+# cts_balance_to_mean, the delay is scaled by the ratio of the mean, which the view's
+# session writes beside it, to the latest path.
+proc block_mean_ratio {block} {
+  set lib [dict get $block lib_slow]
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> latest]} {
+    error "cts: no max_clock_tree_path in $lib"
+  }
+  set file [open [file rootname $lib].mean]
+  set mean [string trim [read $file]]
+  close $file
+  puts [format "cts: %s mean clock arrival %.3f ns, latest clock tree path %.3f ns" [dict get $block name] $mean $latest]
+  return [expr {$mean / $latest}]
+}
+if {[info exists cts_balance_to_mean] && $cts_balance_to_mean} {
+  set ratios [lmap block $hardened_blocks {block_mean_ratio $block}]
+  set cts_delay_buffer_derate [expr {$cts_delay_buffer_derate * [tcl::mathfunc::min {*}$ratios]}]
+  puts [format "cts: delay buffer derate %.3f" $cts_delay_buffer_derate]
+}
+
 # clock tree
 # the kit's fanout limit of 8 holds on clock nets too, so the leaves are clustered by
 # eight and the trunk is buffered every cts_buffer_distance. the SRAM clock pins are
@@ -19,9 +45,66 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -dont_use_dummy_load
 detailed_placement
 
+# the tree builder gives a small gated branch one root buffer for all its sinks: in run
+# 023 three gated roots drove 16 sinks against the kit's fanout limit of 8. such a net's
+# sinks are split, west to east, into groups of at most eight, each behind a buffer of
+# the driver's type placed at the group's centre.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] <= $limit} continue
+    set master [[$driver getInst] getMaster]
+    if {![$master isCore] || [string match "*slgcp*" [$master getName]]} continue
+    set ordered [lsort -integer -index 1 [lmap sink $sinks {list $sink [[[$sink getInst] getBBox] xMin]}]]
+    set groups [expr {([llength $ordered] + $limit - 1) / $limit}]
+    set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+      set group [lrange $ordered $first [expr {$first + $size - 1}]]
+      set pins {}
+      set x 0
+      set y 0
+      foreach entry $group {
+        set sink [lindex $entry 0]
+        lappend pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+        set box [[$sink getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set n [llength $group]
+      insert_buffer -buffer_cell [$master getName] -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr {double($x) / $n / [$block getDbUnitsPerMicron]}] [expr {double($y) / $n / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name clksplit_$count
+      incr count
+    }
+  }
+  puts "clock fanout: $count buffers added"
+}
+split_clock_fanout 8
+detailed_placement
+
 # repair against the built tree
 # scan_en is left free, so that the shift paths from each flop to the next one's scan
 # input get hold repair at the functional period, which is shorter than the shift period.
+read_constraints_after_tree $sdc_func
+unset_case_analysis [get_ports scan_en]
+# electrical repair once more: the scan chains, stitched after the resize stage, added
+# a load to each register output and the scan enable's tree (run 023: data nets with a
+# fanout of 10 to 16)
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+detailed_placement
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

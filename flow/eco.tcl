@@ -1,5 +1,11 @@
 source flow/load_late.tcl
 
+# a level without repairs here passes its routed database on
+if {[info exists eco_repairs] && !$eco_repairs} {
+  file copy -force $out/6_route.odb $out/6_eco.odb
+  exit
+}
+
 read_db $out/6_route.odb
 read_corner_views
 read_constraints_after_tree $sdc_func
@@ -7,8 +13,6 @@ unset_case_analysis [get_ports scan_en]
 source $rc_setup
 set_dont_use $dont_use
 set block [ord::get_db_block]
-set eco_slew_margin 20
-set eco_cap_margin 20
 
 # timing on the extracted wires
 # the extraction serves one corner, so its SPEF is read for both
@@ -18,15 +22,26 @@ write_spef $out/6_eco.before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/6_eco.before.spef
 }
-puts "before the change:"
+puts "eco: before"
 report_check_types -max_slew -max_capacitance -max_fanout
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_tns -digits 3
 
-# slew and capacitance repair
-# routing detours round the SRAM stacks that placement could not see leave long nets.
-# each is buffered, only new and resized cells move, and the nets whose pins changed or
-# moved are routed again.
+# a clean database is passed on as it is. it is copied, since extract_parasitics drops
+# the router's patches, and a database written after it breaks the minimum area rules
+# (run 024, 4,426 at the top).
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "eco: %d electrical misses, setup %.3f ns, hold %.3f ns" $misses $setup_slack $hold_slack]
+if {$misses == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+  file copy -force $out/6_route.odb $out/6_eco.odb
+  exit
+}
+
+# repairs on the routed database
+# only new and resized cells move. fill goes first, so that they find room.
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -36,8 +51,10 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal3-$ma
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -51,28 +68,36 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+check_placement
+
+# nets to route again
+# every signal net is routed again, from a new global route. in run 022 the router could not read
+# back the wires of 69 nets at SRAM pins and ports that it had written itself (DRT-1010),
+# and in run 024, with only the changed nets and those at SRAM pins and ports unrouted,
+# it started from 1,152,640 violations against the wires that it kept.
+set again [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set again [$net getName] $net
 }
-foreach net [dict values $touched] {
+foreach net [dict values $again] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $out/6_eco.drc.rpt -verbose 1
+puts "eco: [dict size $again] nets to route again"
+global_route -guide_file $out/6_eco.guide -allow_congestion
+
+set route_options [list -output_drc $out/6_eco.drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_options
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 0
+  check_placement
+  detailed_route {*}$route_options
+}
 check_antennas -report_file $out/6_eco.antenna.rpt
+
 filler_placement $fill_cells
 global_connect
 check_placement

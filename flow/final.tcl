@@ -1,6 +1,6 @@
 source flow/load_late.tcl
 
-read_db $out/6_route.odb
+read_db $out/6_eco.odb
 global_connect
 
 # the routed level, its netlist and its parasitics for the hand-off

@@ -101,7 +101,12 @@ $(call flow_stamp,$(1),6_route,routing,$(FLOW_BUILD)/$(1)/5_route.odb flow/detai
 $(FLOW_BUILD)/$(1)/6_route.odb: $(FLOW_BUILD)/$(1)/6_route.inputs
 	$(call flow_run,$(1),6_route,$(FLOW_OPENROAD) flow/detail_route.tcl)
 
-$(call flow_stamp,$(1),6_final,routing,$(FLOW_BUILD)/$(1)/6_route.odb flow/final.tcl flow/gds.py flow/scan_def.py flow/load_late.tcl $(flow_common) $(2))
+# repairs on the extracted routed database, with the changed nets routed again
+$(call flow_stamp,$(1),6_eco,routing|clock tree|constraints,$(FLOW_BUILD)/$(1)/6_route.odb flow/eco.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.inputs
+	$(call flow_run,$(1),6_eco,$(FLOW_OPENROAD) flow/eco.tcl)
+
+$(call flow_stamp,$(1),6_final,routing,$(FLOW_BUILD)/$(1)/6_eco.odb flow/final.tcl flow/gds.py flow/scan_def.py flow/load_late.tcl $(flow_common) $(2))
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.inputs
 	$(call flow_run,$(1),6_final,$(FLOW_OPENROAD) flow/final.tcl)
 	@$(call flow_scan_def,$(1),6_final)
@@ -111,10 +116,11 @@ $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/6_final.v $(FLOW_BUILD)/$(1)/6
 $(FLOW_BUILD)/$(1)/6_final.png: $(FLOW_BUILD)/$(1)/6_final.odb flow/picture.py
 	$(FLOW_PYTHON) flow/picture.py $(FLOW_BUILD)/$(1)/6_final.def "$(flow_kit_lefs) $(3)" $$@ $(4)
 
-.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final
 $(1)-cts: $(FLOW_BUILD)/$(1)/5_cts.odb
 $(1)-groute: $(FLOW_BUILD)/$(1)/5_route.odb
 $(1)-route: $(FLOW_BUILD)/$(1)/6_route.odb
+$(1)-eco: $(FLOW_BUILD)/$(1)/6_eco.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.png
 endef
 

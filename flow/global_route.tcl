@@ -61,11 +61,6 @@ foreach {layer adjustment} $routing_adjustments {
 # a few overflowing cells are left to the detailed router; the report gives their count
 global_route -guide_file $out/5_route.guide -congestion_report_file $out/5_route.congestion.rpt -allow_congestion -verbose
 
-# timing and antennas are not repaired here. on this partition repair_design on
-# global-route parasitics had not finished its first pass after 25 minutes (run 022),
-# repair_timing made no move in ten (run 019), and each round of antenna repair rerouted
-# 24,000 nets through the congested cells without end, so all three are left to the
-# routed database.
 check_placement -verbose
 
 estimate_parasitics -global_routing
@@ -74,6 +69,19 @@ report_clock_skew -digits 3 > $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+
+# repair on global-route parasitics
+# the cells move, so detailed routing starts from a new global route. an incremental
+# global route during repair_design stopped with GRT-0183 (run 024), so none is kept here.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+check_placement -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -61,7 +61,11 @@ set sram_pin_band 35.0
 set sram_pin_band_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # placement
-set place_density 0.58
+# run 023: the lane rows lie between the two halves of the window, and the vertical
+# tracks across them ran out at a density of 0.58. global routing then took nets of
+# 130 um round by 2,000 um (0.5 pF on a nand3_1) and clock nets the same way. a lower
+# density spreads the logic into the free area east of the centre.
+set place_density 0.46
 set place_timing_driven -timing_driven
 set max_wire_length 500
 set slew_margin 60
@@ -80,8 +84,17 @@ set cts_macro_cluster_diameter 100
 # registers gives its read path, which binds, more time.
 set cts_delay_buffer_derate 0
 set cts_buffer_distance 200
-set hold_margin 0.05
+# run 023 missed hold by 0.59 ns at sign-off with a margin of 0.05, most of it from
+# detoured clock nets; the margin is raised for what remains after the spreading.
+set hold_margin 0.1
 
 # routing
-# Metal2 carries most pin access, so global routing leaves it the most room
-set routing_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+# Metal2 carries most pin access, so global routing leaves it the most room. run 023's
+# detours crossed the lane rows vertically, so Metal2 gives global routing half its
+# tracks, not 35%.
+set routing_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+
+# repair margins at global route and on the routed database
+set eco_slew_margin 20
+set eco_cap_margin 20
+set eco_setup_margin 0.05

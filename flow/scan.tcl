@@ -430,6 +430,29 @@ if {$changed} {
 }
 puts "functional connections unchanged: [dict size $before] pins"
 
+# a level whose scan outputs leave the chip gets a buffer at each, as its other outputs
+# got in the resize stage: the chains reach those ports only here, after buffer_ports,
+# which in run 023 left the top's scan_out[8] and scan_out[9] on their flops' outputs.
+if {[info exists scan_port_buffer] && $scan_port_buffer ne ""} {
+  set master [[ord::get_db] findMaster $scan_port_buffer]
+  foreach chain $chains {
+    lassign $chain index clock scan_in scan_out order
+    set net [$scan_out getNet]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+    set box [[lindex $order end] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    $scan_out disconnect
+    $scan_out connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  global_connect
+  detailed_placement
+  puts "scan output buffers: [llength $chains]"
+}
+
 # chain order for the DEF and the shift test: a chain line, then its flops in shift order
 set file [open $out/$to.chains w]
 foreach chain [lsort -integer -index 0 $chains] {

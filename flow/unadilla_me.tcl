@@ -65,16 +65,30 @@ set setup_margin 0.2
 # scan
 set scan_stitched 0
 set scan_chains {clk 1 pclk 1}
+# the top's scan outputs leave the chip, so each gets a port buffer like its other outputs
+set scan_port_buffer sg13g2_buf_1
 
 # clock tree
 set cts_cluster_diameter 60
 set cts_macro_cluster_diameter 100
-# the top's registers are balanced to the partition's insertion delay, which its timing
-# views give as the clock pin's clock tree path
+# the top's registers are balanced to the partition's mean clock arrival at its
+# registers: the delay that its views' clock tree path asks for is scaled by the mean over
+# that path (flow/cts.tcl)
 set cts_delay_buffer_derate 1.0
+set cts_balance_to_mean 1
 set cts_buffer_distance 200
-set hold_margin 0.05
+# run 023 left hold misses of 0.2 ns at the top with a margin of 0.05
+set hold_margin 0.1
 
 # routing
 # Metal2 carries most pin access, so global routing leaves it the most room
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# repair margins at global route and on the routed database
+set eco_slew_margin 20
+set eco_cap_margin 20
+set eco_setup_margin 0.05
+# no repairs on the routed top: there repair_timing stopped OpenROAD with a segmentation
+# fault in the global router's callback on a resized cell (run 024), and the top's
+# routed database had no electrical miss and hold slack left (+0.043 ns)
+set eco_repairs 0

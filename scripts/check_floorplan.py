@@ -275,6 +275,21 @@ def clock_root(net, depth=0):
     return None
 
 
+def reaches_scan_out(net, depth=0):
+    """Whether a net reaches a scan output port, through buffers (a port buffer at the top)."""
+    if any(port.getName().startswith("scan_out") for port in net.getBTerms()):
+        return True
+    if depth > 4:
+        return False
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate")):
+            output = next((other for other in inst.getITerms() if other.isOutputSignal()), None)
+            if output is not None and output.getNet() is not None and reaches_scan_out(output.getNet(), depth + 1):
+                return True
+    return False
+
+
 def next_scan_flops(net, seen):
     """Scan flops whose scan input a net reaches, through buffers and inverters."""
     found = []
@@ -307,7 +322,7 @@ def check_scan(report, block, settings, before_scan):
             output = flop.findITerm("Q").getNet()
             if output is None:
                 break
-            if any(port.getName().startswith("scan_out") for port in output.getBTerms()):
+            if reaches_scan_out(output):
                 ended = True
                 break
             flops = next_scan_flops(output, seen)
