@@ -36,19 +36,24 @@ Clock insertion
 ---------------
 
 ``me_core``'s clock tree gives its registers these arrivals from its ``clk`` pin
-(run 022, routed and extracted, written into the clock pin's clock tree path arcs
-of its timing views):
+(run 024, routed and extracted, written into the clock pin's clock tree path arcs
+of its timing views; the mean is printed by the view's session and written beside
+each view as ``me_core_<corner>.mean``):
 
 ========  =========  =========  ==========
 corner    earliest   latest     mean
 ========  =========  =========  ==========
-slow      2.081 ns   3.538 ns   2.427 ns
-typ       1.371 ns   2.587 ns   1.617 ns
-fast      0.980 ns   2.044 ns   1.162 ns
+slow      2.191 ns   4.211 ns   2.540 ns
+typ       1.449 ns   2.852 ns   1.681 ns
+fast      1.030 ns   2.059 ns   1.202 ns
 ========  =========  =========  ==========
 
-The top's tree balances its registers to these figures. The partition's SRAMs are
-clocked ahead of its registers by design, since their read paths bind.
+The latest arrivals belong to the gated clocks of ``u_intake/u_tile_encoder``, which
+the partition's sign-off lists as a miss. The top's interface registers are meant to
+be balanced to the mean. In run 024 they arrive 0.82 ns after it at the slow corner in
+flat timing (5.430 against 4.614 ns), so the chip must not rely on that balance yet.
+The partition's SRAMs are clocked ahead of its registers by design, since their read
+paths bind.
 
 Supplies
 --------

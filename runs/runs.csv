@@ -31,3 +31,8 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 022,me_core,6bf95b2,routed (0 violations),,3182047,58,-5.457,-249.6,-0.537,159,0,022-routed-both-levels.rst
 022,unadilla_me,6bf95b2,routed (0 violations),,5605229,94,0.193,0,-0.485,0,0,022-routed-both-levels.rst
 023,both,8c69bcd,sign-off (me_core -9.541 setup; top hold -0.199),,,55.0,-9.541,-924.6,-0.590,,0,023-first-signoff.rst
+024,me_core,8fbd232,global route before repair,,3224052,59,-1.266,-90.589,-0.288,0,,024-spread-and-repair.rst
+024,me_core,8fbd232,global route after repair (new route),,3236758,59,-1.310,-4.952,0.045,0,,024-spread-and-repair.rst
+024,me_core,8fbd232,routed and extracted before the repairs,,3236758,59,-2.682,-25.773,-0.208,0,0,024-spread-and-repair.rst
+024,unadilla_me,8fbd232,routed (0 violations),,5607626,95,-0.382,-1.276,0.103,0,0,024-spread-and-repair.rst
+024,me_core,8fbd232,repaired and routed again (6_eco; sign-off),,3243234,59,-2.523,-309.6,0.000,0,0,024-spread-and-repair.rst
