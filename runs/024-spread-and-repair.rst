@@ -97,3 +97,36 @@ Left for the next pass: buffering of the long nets that the ECO could not buffer
 of the constant SRAM BIST nets with the case analysis lifted, the late gated clocks of
 ``u_intake/u_tile_encoder`` (port skew 1.8 ns in shift mode, 217 ps of clock slew at
 typ), and the top's register latency.
+
+Sign-off (``signoff run`` in full, partition first, ``--record``):
+
+``me_core``: 23 checks pass, among them DRC (its first judged GDS), LVS (12 of 12),
+gatesim (24 of 24), IR, antenna, routing and mutants. Hold is met at every corner
+(+0.033 ns). Setup misses by 2.523 ns at the slow corner (307 endpoints), ``busy``
+misses its output budget by 0.954 ns, and the electrical and clock misses above stand.
+The run's verdict also failed on three pending rows that nothing failed under any more
+(parasitics, hold, DRC); they were removed.
+
+The project's own checks on the routed levels:
+
+=============================  ============  ================================================
+check                          result        note
+=============================  ============  ================================================
+flat-timing                    FAIL          setup -2.677 ns (slow), hold -0.665 ns (slow),
+                                             -0.514 ns (fast); the top's registers launch
+                                             0.72 ns after the partition registers that
+                                             capture from them
+flat-timing-negative           fails, as it  a 2 ns period
+                               must
+four-state, netlists           PASS
+four-state-negative            fails, as it  ``vdd_me_req`` buffer left without input
+                               must
+power-cycle, netlists          PASS          5 frames, 30 vectors; 100 ps on flop outputs
+utilization                    FAIL          56.1% against 53 +/- 1
+flow-check-negative            fails, as it  a turned SRAM
+                               must
+=============================  ============  ================================================
+
+The floorplan check first failed the top's chains as not stitched, since it stopped at
+the new buffer on each scan output; it now follows buffers from the last flop to the
+port.
