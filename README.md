@@ -36,13 +36,13 @@ partition's. The RTL is frozen (see RTL freeze below).
 | core clock, slow corner | 8.333 ns, 0.25 ns setup uncertainty, 5% OCV | `me_core` -2.523 ns (307 of 23,520 endpoints), typ and fast met; top -0.134 ns (`scan_in[0]` into the partition); flat -2.677 ns | run 024 |
 | hold | 0.05 ns uncertainty | met inside each level at every corner; flat -0.665 ns (slow) at the boundary, where the top's registers arrive 0.82 ns after the partition's mean | run 024 |
 | clocks | propagated, fanout 8, ports near the mean arrival | `me_core`: 16 port registers up to 1.803 ns from the mean in shift mode (limit 1.2), 25 clock pins at 217 ps at typ (limit 150), all in `u_intake/u_tile_encoder`; top passes | run 024 |
-| static IR drop | under 2% at 1.25 times the workload's power | passes at both levels; the top fed at the 402 VDD_ME, 408 VSS and 272 VDD crossings of the plan's straps | run 023 |
+| static IR drop | under 2% at 1.25 times the workload's power | passes at both levels; the top fed at the 402 VDD_ME, 408 VSS and 272 VDD crossings of the plan's straps | run 024 |
 | utilization | 53% over both levels | 56.1%; a core of 3540.00 x 1772.82 um gives 53% | run 024 |
-| cells | estimate 27,000 switched and 4,000 always-on | 78,096 and 2,089 at first synthesis; 80,331 and 2,808 placed | runs 001, 014 |
-| full scan | every flop a scan flop, chains within one domain | 8 chains of 1,317 flops in `me_core`, 434 on `clk` and 216 on `pclk` in the top; shift simulation passes on the routed netlists | run 023 |
+| cells | estimate 27,000 switched and 4,000 always-on | 78,096 and 2,089 at first synthesis; 80,331 and 2,808 placed; sign-off's synthesis count 70,772 and 2,223 | runs 001, 014, 024 |
+| full scan | every flop a scan flop, chains within one domain | 8 chains of 1,317 flops in `me_core`, 434 on `clk` and 216 on `pclk` in the top; shift simulation passes on the routed netlists | run 024 |
 | isolation | every net leaving VDD_ME clamped from always-on logic | AND clamp on every `me_core` output; power-cycle simulation passes on the RTL and on the routed netlists | runs 013, 024 |
-| bench | self-checking, bit-exact against the model | 12 of 12 runs pass; gate-level runs pass on both levels' synthesised and routed netlists; coverage and mutants pass at both levels (100% of lines, 99.8% of branches; 27 of 30 and 18 of 20 mutants at the partition, in a run of those checks alone) | run 023 |
-| DRC and LVS | none | `me_core` LVS passes, its DRC on this GDS not yet judged; router and antenna checks clean at both levels; the top's DRC deck was killed for memory and its LVS waits for the partition's own pass | run 023 |
+| bench | self-checking, bit-exact against the model | 12 of 12 runs pass; gate-level runs pass on both levels' routed netlists (24 of 24 each); coverage and mutants pass at both levels, with the survivors listed in `tb/README.rst` | run 024 |
+| DRC and LVS | none | `me_core` DRC and LVS pass; router and antenna checks clean at both levels; the top's DRC: see `signoff/pending`; its LVS cannot judge the partition inside it until the partition signs off | run 024 |
 
 The figures come from the runs named in the last column, recorded in
 `runs/runs.csv` with the RTL they were run on. The partition is about 2.6 times
@@ -105,8 +105,8 @@ on the top, `me_core` through global placement with its floorplan check
 (`scripts/check_floorplan.py`), `signoff run --early` on both levels, and the placed
 and stitched `me_core` held to the floorplan and scan targets, with the check seen to
 fail on a turned macro (`make flow-check-negative`). The project's own simulations
-on the routed netlists are not in CI, since they need both levels routed (about an
-hour on eight threads).
+on the routed netlists are not in CI, since they need both levels routed (about
+100 minutes on eight threads in run 024).
 
 ## Repository
 
