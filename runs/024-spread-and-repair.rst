@@ -130,3 +130,10 @@ flow-check-negative            fails, as it  a turned SRAM
 The floorplan check first failed the top's chains as not stitched, since it stopped at
 the new buffer on each scan output; it now follows buffers from the last flop to the
 port.
+
+``unadilla_me``: setup, hold, output hold, port buffers, clocks, electrical, IR,
+routing, antenna, gatesim (24 of 24), crossings, equiv, rtl and mutants pass. Setup
+misses by 0.134 ns at the slow corner from ``scan_in[0]`` into the partition in the
+functional mode, since the input budget counts from the top's late registers. Its
+LVS cannot judge the partition inside it until the partition signs off. Its DRC was
+still running its last deck when this pass ended, so the top's GDS is not judged.
