@@ -6,32 +6,6 @@ read_sdc $sdc_func
 source $rc_setup
 set_dont_use $dont_use
 
-# a hardened block's view gives its latest clock tree path, to which the tree builder
-# delays the registers. the block's port registers stand near the mean arrival of its
-# registers, and in run 023 the top's registers, balanced to the latest path (3.54 ns at
-# the slow corner against a mean of 2.43), launched 0.97 ns after the partition's. with
-# cts_balance_to_mean, the delay is scaled by the ratio of the mean, which the view's
-# session writes beside it, to the latest path.
-proc block_mean_ratio {block} {
-  set lib [dict get $block lib_slow]
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> latest]} {
-    error "cts: no max_clock_tree_path in $lib"
-  }
-  set file [open [file rootname $lib].mean]
-  set mean [string trim [read $file]]
-  close $file
-  puts [format "cts: %s mean clock arrival %.3f ns, latest clock tree path %.3f ns" [dict get $block name] $mean $latest]
-  return [expr {$mean / $latest}]
-}
-if {[info exists cts_balance_to_mean] && $cts_balance_to_mean} {
-  set ratios [lmap block $hardened_blocks {block_mean_ratio $block}]
-  set cts_delay_buffer_derate [expr {$cts_delay_buffer_derate * [tcl::mathfunc::min {*}$ratios]}]
-  puts [format "cts: delay buffer derate %.3f" $cts_delay_buffer_derate]
-}
-
 # clock tree
 # the kit's fanout limit of 8 holds on clock nets too, so the leaves are clustered by
 # eight and the trunk is buffered every cts_buffer_distance. the SRAM clock pins are
@@ -92,6 +66,11 @@ proc split_clock_fanout {limit} {
 }
 split_clock_fanout 8
 detailed_placement
+
+# a level's own steps on the built tree, before the repairs
+if {[file exists flow/${level}_cts.tcl]} {
+  source flow/${level}_cts.tcl
+}
 
 # repair against the built tree
 # scan_en is left free, so that the shift paths from each flop to the next one's scan

@@ -11,7 +11,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal3-$ma
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -guide_file $out/6_route.guide -congestion_report_file $out/6_route.congestion.rpt -allow_congestion -verbose
+estimate_parasitics -placement
+global_route -critical_nets_percentage $critical_nets_percentage -guide_file $out/6_route.guide -congestion_report_file $out/6_route.congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 set report $out/6_route.timing.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report

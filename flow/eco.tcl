@@ -19,6 +19,11 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/6_eco.before.spef
+# the repairs' new and changed nets have no extracted wires. without an estimate they
+# were timed with pin loads alone (EST-0027), so that run 024 left sg13g2_buf_1 on new
+# nets that routed to 260 to 430 fF. placement estimates go first, for the repairs to
+# keep on those nets, and the extraction then replaces them on every routed net.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/6_eco.before.spef
 }
@@ -51,7 +56,11 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal3-$ma
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# as at global route, electrical repair sees the nets that test_mode holds constant
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+read_constraints_after_tree $sdc_func
+unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
@@ -87,7 +96,7 @@ foreach net [dict values $again] {
   }
 }
 puts "eco: [dict size $again] nets to route again"
-global_route -guide_file $out/6_eco.guide -allow_congestion
+global_route -critical_nets_percentage $critical_nets_percentage -guide_file $out/6_eco.guide -allow_congestion
 
 set route_options [list -output_drc $out/6_eco.drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options

@@ -89,7 +89,7 @@ endef
 
 # clock tree, routing and the final views of a level, from its stitched database
 define flow_route
-$(call flow_stamp,$(1),5_cts,clock tree|placement|constraints,$(FLOW_BUILD)/$(1)/4_scan.odb flow/cts.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(call flow_stamp,$(1),5_cts,clock tree|placement|constraints,$(FLOW_BUILD)/$(1)/4_scan.odb flow/cts.tcl $(wildcard flow/$(1)_cts.tcl) flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc))
 $(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.inputs
 	$(call flow_run,$(1),5_cts,$(FLOW_OPENROAD) flow/cts.tcl)
 

@@ -58,8 +58,13 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# a few overflowing cells are left to the detailed router; the report gives their count
-global_route -guide_file $out/5_route.guide -congestion_report_file $out/5_route.congestion.rpt -allow_congestion -verbose
+# a few overflowing cells are left to the detailed router; the report gives their count.
+# in run 024 the routed wires of the worst paths were up to five times their placed
+# length (sign-off -2.7 ns at the slow corner where placement estimates gave -0.3), so
+# the most critical nets, by slack on placement estimates, go first in the congestion
+# iterations.
+estimate_parasitics -placement
+global_route -critical_nets_percentage $critical_nets_percentage -guide_file $out/5_route.guide -congestion_report_file $out/5_route.congestion.rpt -allow_congestion -verbose
 
 check_placement -verbose
 
@@ -77,7 +82,15 @@ report_design_area
 # repair on global-route parasitics
 # the cells move, so detailed routing starts from a new global route. an incremental
 # global route during repair_design stopped with GRT-0183 (run 024), so none is kept here.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# electrical repair sees every net: nets that test_mode or scan_en hold constant (the
+# SRAMs' BIST data, the scan enable's tree) were passed by in run 024 and kept slews of
+# up to 3.7 ns. the slew margin is the placement's, since in run 024 a margin of 20%
+# left weak buffers on long nets at 1.3 to 1.5 ns, four to a path, where setup failed.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin -cap_margin $eco_cap_margin
+read_constraints_after_tree $sdc_func
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement

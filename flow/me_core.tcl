@@ -20,9 +20,11 @@ set sdc_shift constraints/me_core.shift.sdc
 
 # floorplan
 # the rows leave one row free at the north and south edges, so that the Metal1 rails of
-# the outer rows stay inside the block.
-set die_width 3391.2
-set die_height 1629.18
+# the outer rows stay inside the block. the outline is the one that gives 53% utilization
+# of the top's core with run 024's cell areas (README, "Outline"): the top's core of
+# 3540.00 x 1772.82 um less the always-on strip, the cut row and the gaps at the sides.
+set die_width 3489.6
+set die_height 1678.32
 set core_margin_x 0.0
 set core_margin_y 3.78
 set utilization_target 53
@@ -33,14 +35,16 @@ set macro_halo_x 20.0
 set macro_halo_y 4.0
 set channel_min 40.0
 
-# pins, all on the north edge: streams at the west end, vectors and status at the east end
+# pins, all on the north edge: streams at the west end, vectors and status at the east end.
+# the SRAM columns reach the north edge of the core (x 0 to 703 and 2705 to 3490), so
+# the pins lie between them, where their wires meet logic at once.
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set pin_distance 1.0
 set pin_regions {
-  top:10-690 {ref_valid ref_data* ref_sof ref_ready tile_valid tile_data* tile_sof tile_ready}
-  top:720-2580 {clk rst_n test_mode scan_en scan_in* scan_out* cfg_* bist_* busy}
-  top:2620-3380 {mv_valid mv_data* mv_ready stat_frame_done stat_flash stat_ref_hold}
+  top:730-1400 {ref_valid ref_data* ref_sof ref_ready tile_valid tile_data* tile_sof tile_ready}
+  top:1430-2260 {clk rst_n test_mode scan_en scan_in* scan_out* cfg_* bist_* busy}
+  top:2290-2690 {mv_valid mv_data* mv_ready stat_frame_done stat_flash stat_ref_hold}
 }
 
 # power grid
@@ -94,7 +98,10 @@ set hold_margin 0.1
 # tracks, not 35%.
 set routing_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 
+# share of nets, the most critical first, that global routing routes ahead of the rest
+set critical_nets_percentage 10
+
 # repair margins at global route and on the routed database
-set eco_slew_margin 20
+set eco_slew_margin 40
 set eco_cap_margin 20
 set eco_setup_margin 0.05

@@ -21,13 +21,13 @@ proc grid {value} {
 # a macro's pins are on its bottom edge in R0 and on its top edge in MX. a column is
 # stacked in face-to-face pairs: a macro in MX is followed by a channel, one in R0 by
 # the narrow gap between two back edges.
-proc stack_column {names x y orientation} {
-  global macro_channel macro_back_gap
+proc stack_column {names x y orientation channel} {
+  global macro_back_gap
   foreach name $names {
     lassign [macro_size $name] width height
     place_macro -macro_name $name -location [list [grid $x] [grid $y]] -orientation $orientation -exact
     if {$orientation eq "MX"} {
-      set y [expr {$y + $height + $macro_channel}]
+      set y [expr {$y + $height + $channel}]
       set orientation R0
     } else {
       set y [expr {$y + $height + $macro_back_gap}]
@@ -41,6 +41,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
 
 # south row, flush with the south edge of the core, pins facing north
 set full [find_macros RM_IHPSG13_2P_512x32*]
@@ -52,8 +53,39 @@ foreach name $full {
   set x [expr {$x + $full_width + $gap}]
 }
 
-# the columns start one channel above the south row
-set column_base [expr {$core_bottom + $full_height + $macro_channel}]
+# the columns end flush with the north edge of the core. in run 024 the columns stood on
+# the south row's channel and left a band of 150 to 220 um above them, where the placer
+# put part of the tile encoder: its nets crossed the top SRAM, which leaves only Metal5
+# between its supply stripes, and were routed round it with up to 0.5 pF (4.2 ns slews).
+# the height that a column leaves is shared out evenly between the channel above the
+# south row and the channels between its pairs, none narrower than macro_channel.
+proc column_channel {names first_orientation} {
+  global core_top core_bottom full_height macro_back_gap macro_channel
+  set fixed 0.0
+  set channels 1
+  set orientation $first_orientation
+  foreach name [lrange $names 0 end-1] {
+    lassign [macro_size $name] width height
+    set fixed [expr {$fixed + $height}]
+    if {$orientation eq "MX"} {
+      incr channels
+      set orientation R0
+    } else {
+      set fixed [expr {$fixed + $macro_back_gap}]
+      set orientation MX
+    }
+  }
+  lassign [macro_size [lindex $names end]] width height
+  set fixed [expr {$fixed + $height}]
+  set channel [expr {floor(($core_top - $core_bottom - $full_height - $fixed) / $channels / 0.01) * 0.01}]
+  if {$channel < $macro_channel} {
+    error "macros: a column of [llength $names] macros leaves channels of $channel um, less than $macro_channel"
+  }
+  # the column's last macro ends flush with the core's north edge
+  set base [expr {$core_top - $fixed - ($channels - 1) * $channel}]
+  puts [format "macros: column of %d from %.3f um, channels of %.2f um" [llength $names] $base $channel]
+  return [list $base $channel]
+}
 
 # west column: the quarter ring faces the channel above the south row, then the half
 # rings and the tile buffers face each other in pairs
@@ -61,12 +93,14 @@ set west [concat \
   [find_macros RM_IHPSG13_2P_256x32* u_ref_quarter*] \
   [find_macros RM_IHPSG13_2P_256x32* u_ref_half*] \
   [find_macros RM_IHPSG13_2P_256x32* u_tile*]]
-stack_column $west $core_left $column_base R0
+lassign [column_channel $west R0] base channel
+stack_column $west $core_left $base R0 $channel
 
 # east column: vector field in two facing pairs, flush with the east edge
 set field [find_macros RM_IHPSG13_1P_512x64*]
 lassign [macro_size [lindex $field 0]] field_width field_height
-stack_column $field [expr {$core_right - $field_width}] $column_base MX
+lassign [column_channel $field MX] base channel
+stack_column $field [expr {$core_right - $field_width}] $base MX $channel
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -19,11 +19,12 @@ set sdc_func constraints/unadilla_me.func.sdc
 set sdc_shift constraints/unadilla_me.shift.sdc
 
 # floorplan
-# the core is 456 rows tall. the partition fills the first 431 rows, the next one is cut
-# so that no rail touches the partition, and the always-on strip has the last 24 rows
-# (90.72 um).
-set die_width 3460.8
-set die_height 1738.80
+# the core is 469 rows tall (3540.00 x 1772.82 um, the outline for 53% utilization with
+# run 024's cell areas, README "Outline"). the partition fills the first 444 rows, the
+# next one is cut so that no rail touches the partition, and the always-on strip has the
+# last 24 rows (90.72 um).
+set die_width 3559.2
+set die_height 1787.94
 set core_margin_x 9.6
 set core_margin_y 7.56
 set utilization_target 53
@@ -39,9 +40,9 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set pin_distance 0.84
 set pin_regions {
-  left:1641-1731 {ref_* tile_*}
-  right:1641-1731 {mv_* stat_*}
-  top:20-3440 {clk rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq vdd_me_req vdd_me_good test_mode scan_en scan_in* scan_out*}
+  left:1691-1779 {ref_* tile_*}
+  right:1691-1779 {mv_* stat_*}
+  top:20-3539 {clk rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq vdd_me_req vdd_me_good test_mode scan_en scan_in* scan_out*}
 }
 
 # power grid
@@ -71,11 +72,10 @@ set scan_port_buffer sg13g2_buf_1
 # clock tree
 set cts_cluster_diameter 60
 set cts_macro_cluster_diameter 100
-# the top's registers are balanced to the partition's mean clock arrival at its
-# registers: the delay that its views' clock tree path asks for is scaled by the mean over
-# that path (flow/cts.tcl)
+# the tree builder delays the top's registers towards the partition's latest clock tree
+# path; flow/unadilla_me_cts.tcl then takes delay buffers off their trunk until they
+# arrive with the partition's registers on average
 set cts_delay_buffer_derate 1.0
-set cts_balance_to_mean 1
 set cts_buffer_distance 200
 # run 023 left hold misses of 0.2 ns at the top with a margin of 0.05
 set hold_margin 0.1
@@ -83,6 +83,9 @@ set hold_margin 0.1
 # routing
 # Metal2 carries most pin access, so global routing leaves it the most room
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# share of nets, the most critical first, that global routing routes ahead of the rest
+set critical_nets_percentage 10
 
 # repair margins at global route and on the routed database
 set eco_slew_margin 20
