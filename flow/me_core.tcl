@@ -30,6 +30,15 @@ set core_margin_y 3.78
 set utilization_target 53
 set macro_orientations {R0 MX}
 set macro_channel 160.0
+# run 025: with the leftover height shared out evenly (channels of 250 um), the placer
+# filled the deeper pockets between the pairs, whose only way out is the open end, and
+# clock nets crossing two SRAMs routed to 0.46 pF (setup -4.7, hold -2.2 ns at global
+# route). channels stay at macro_channel, the channel above the south row takes the rest,
+# and a soft blockage keeps the placer out of that rest (trial at global route: setup
+# -1.351, hold -0.284 ns; with even channels and every channel blocked -1.383, -0.014,
+# total -190 against -66 ns).
+set macro_channels fixed
+set macro_pocket_blockage base
 set macro_back_gap 7.56
 set macro_halo_x 20.0
 set macro_halo_y 4.0

@@ -57,10 +57,12 @@ foreach name $full {
 # the south row's channel and left a band of 150 to 220 um above them, where the placer
 # put part of the tile encoder: its nets crossed the top SRAM, which leaves only Metal5
 # between its supply stripes, and were routed round it with up to 0.5 pF (4.2 ns slews).
-# the height that a column leaves is shared out evenly between the channel above the
-# south row and the channels between its pairs, none narrower than macro_channel.
+# with macro_channels "even" the height that a column leaves is shared out evenly between
+# the channel above the south row and the channels between its pairs; with "fixed" the
+# channels between pairs are macro_channel wide and the channel above the south row takes
+# the rest.
 proc column_channel {names first_orientation} {
-  global core_top core_bottom full_height macro_back_gap macro_channel
+  global core_top core_bottom full_height macro_back_gap macro_channel macro_channels
   set fixed 0.0
   set channels 1
   set orientation $first_orientation
@@ -77,14 +79,52 @@ proc column_channel {names first_orientation} {
   }
   lassign [macro_size [lindex $names end]] width height
   set fixed [expr {$fixed + $height}]
-  set channel [expr {floor(($core_top - $core_bottom - $full_height - $fixed) / $channels / 0.01) * 0.01}]
-  if {$channel < $macro_channel} {
-    error "macros: a column of [llength $names] macros leaves channels of $channel um, less than $macro_channel"
+  if {$macro_channels eq "even"} {
+    set channel [expr {floor(($core_top - $core_bottom - $full_height - $fixed) / $channels / 0.01) * 0.01}]
+  } else {
+    set channel $macro_channel
   }
   # the column's last macro ends flush with the core's north edge
   set base [expr {$core_top - $fixed - ($channels - 1) * $channel}]
+  if {$channel < $macro_channel || $base - $core_bottom - $full_height < $macro_channel} {
+    error "macros: a column of [llength $names] macros leaves channels narrower than $macro_channel um"
+  }
   puts [format "macros: column of %d from %.3f um, channels of %.2f um" [llength $names] $base $channel]
   return [list $base $channel]
+}
+
+# soft placement blockages keep the global placer out of a column's pockets, which open
+# to the centre only at one end: macro_pocket_blockage "channels" covers every channel
+# of the column, "base" only the part of the channel above the south row beyond
+# macro_channel, and "none" none.
+proc pocket_blockages {names x0 x1} {
+  global macro_pocket_blockage core_bottom full_height macro_channel
+  if {$macro_pocket_blockage eq "none"} return
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set spans {}
+  set below [expr {$core_bottom + $full_height}]
+  set boxes [lmap name $names {set box [[$block findInst $name] getBBox]; list [$box yMin] $box}]
+  foreach entry [lsort -integer -index 0 $boxes] {
+    set box [lindex $entry 1]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    if {$y0 - $below > 10.0} {
+      lappend spans [list $below $y0]
+    }
+    set below [expr {double([$box yMax]) / $dbu}]
+  }
+  if {$macro_pocket_blockage eq "base"} {
+    lassign [lindex $spans 0] y0 y1
+    set spans [list [list [expr {$y0 + $macro_channel}] $y1]]
+  }
+  foreach span $spans {
+    lassign $span y0 y1
+    if {$y1 <= $y0} continue
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+    puts [format "macros: soft blockage %.1f %.1f %.1f %.1f" $x0 $y0 $x1 $y1]
+  }
 }
 
 # west column: the quarter ring faces the channel above the south row, then the half
@@ -95,12 +135,15 @@ set west [concat \
   [find_macros RM_IHPSG13_2P_256x32* u_tile*]]
 lassign [column_channel $west R0] base channel
 stack_column $west $core_left $base R0 $channel
+lassign [macro_size [lindex $west 0]] west_width west_height
+pocket_blockages $west $core_left [expr {$core_left + $west_width}]
 
 # east column: vector field in two facing pairs, flush with the east edge
 set field [find_macros RM_IHPSG13_1P_512x64*]
 lassign [macro_size [lindex $field 0]] field_width field_height
 lassign [column_channel $field MX] base channel
 stack_column $field [expr {$core_right - $field_width}] $base MX $channel
+pocket_blockages $field [expr {$core_right - $field_width}] $core_right
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
