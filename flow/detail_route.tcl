@@ -1,4 +1,5 @@
 source flow/load_late.tcl
+source flow/guides.tcl
 
 read_db $out/5_route.odb
 read_corner_views
@@ -32,6 +33,7 @@ detailed_route {*}$route_options
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 0
   check_placement
+  clear_guide_congestion
   detailed_route {*}$route_options
 }
 check_antennas -report_file $out/6_route.antenna.rpt

@@ -1,4 +1,5 @@
 source flow/load_late.tcl
+source flow/guides.tcl
 
 # a level without repairs here passes its routed database on
 if {[info exists eco_repairs] && !$eco_repairs} {
@@ -103,6 +104,7 @@ detailed_route {*}$route_options
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 0
   check_placement
+  clear_guide_congestion
   detailed_route {*}$route_options
 }
 check_antennas -report_file $out/6_eco.antenna.rpt

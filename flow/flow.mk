@@ -97,12 +97,12 @@ $(call flow_stamp,$(1),5_route,routing|clock tree|placement|constraints,$(FLOW_B
 $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/5_route.inputs
 	$(call flow_run,$(1),5_route,$(FLOW_OPENROAD) flow/global_route.tcl)
 
-$(call flow_stamp,$(1),6_route,routing,$(FLOW_BUILD)/$(1)/5_route.odb flow/detail_route.tcl flow/load_late.tcl $(flow_common))
+$(call flow_stamp,$(1),6_route,routing,$(FLOW_BUILD)/$(1)/5_route.odb flow/detail_route.tcl flow/guides.tcl flow/load_late.tcl $(flow_common))
 $(FLOW_BUILD)/$(1)/6_route.odb: $(FLOW_BUILD)/$(1)/6_route.inputs
 	$(call flow_run,$(1),6_route,$(FLOW_OPENROAD) flow/detail_route.tcl)
 
 # repairs on the extracted routed database, with the changed nets routed again
-$(call flow_stamp,$(1),6_eco,routing|clock tree|constraints,$(FLOW_BUILD)/$(1)/6_route.odb flow/eco.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(call flow_stamp,$(1),6_eco,routing|clock tree|constraints,$(FLOW_BUILD)/$(1)/6_route.odb flow/eco.tcl flow/guides.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc))
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.inputs
 	$(call flow_run,$(1),6_eco,$(FLOW_OPENROAD) flow/eco.tcl)
 
