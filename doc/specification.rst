@@ -399,16 +399,19 @@ Floorplan
 
 The top is a rectangle near 2:1, long side east-west, sized at freeze so that
 all standard cells of both levels and the SRAMs fill 53% of its core. The
-trial floorplan has a core of 3,100.8 by 1,553.58 um. The always-on strip spans
+trial floorplan had a core of 3,100.8 by 1,553.58 um; the outline for 53% with
+the routed cell areas of run 024 is a core of 3,540.00 by 1,772.82 um (README,
+Outline for 53%). The always-on strip spans
 the core width along the north edge and is 90.72 um (24 rows) tall. West pins sit on the west edge within the strip,
 east pins on the east edge within the strip, and the rest on the north edge.
 ``me_core`` fills the core below the strip and has all its pins on its north
 edge: stream inputs at the west end, vectors and status at the east end, and
 configuration, BIST and scan between them.
 
-Inside ``me_core`` (3,050.4 by 1,459.08 um in the trial floorplan, filling the
-core below the strip) the macros stand in R0 or MX so that their pin edge faces
-a logic channel of at least 40 um.
+Inside ``me_core`` (3,050.4 by 1,459.08 um in the trial floorplan, 3,489.6 by
+1,678.32 um on the outline for 53%, filling the core below the strip) the macros
+stand in R0 or MX so that their pin edge faces a logic channel of at least 40 um.
+The columns reach the north edge of ``me_core``, so its pins lie between them.
 
 ==========================================  ================================================
 region                                      contents

@@ -36,3 +36,13 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 024,me_core,8fbd232,routed and extracted before the repairs,,3236758,59,-2.682,-25.773,-0.208,0,0,024-spread-and-repair.rst
 024,unadilla_me,8fbd232,routed (0 violations),,5607626,95,-0.382,-1.276,0.103,0,0,024-spread-and-repair.rst
 024,me_core,8fbd232,repaired and routed again (6_eco; sign-off),,3243234,59,-2.523,-309.6,0.000,0,0,024-spread-and-repair.rst
+025,me_core,03f54ba,placed (even channels),,,,0.166,0.000,-0.451,,,025-outline-and-columns.rst
+025,me_core,03f54ba,global route before repair (even channels; stopped),,,,-6.506,-2860.343,-4.122,62,,025-outline-and-columns.rst
+025,me_core,03f54ba,trial A: global route before repair (even channels under soft blockages; outside make),,,,-1.383,-189.867,-0.014,0,,025-outline-and-columns.rst
+025,me_core,a7f2a2c,placed (160 um channels; soft blockage above the south row),,3033783,52,0.171,0.000,-0.551,,,025-outline-and-columns.rst
+025,me_core,a7f2a2c,clock tree,,3223013,55,-0.038,-0.122,0.062,,,025-outline-and-columns.rst
+025,me_core,a7f2a2c,global route before repair,,3223013,55,-1.351,-66.162,-0.284,14,,025-outline-and-columns.rst
+025,me_core,a7f2a2c,global route after repair,,3233491,55,-0.107,-0.575,0.100,14,,025-outline-and-columns.rst
+025,me_core,a7f2a2c,new global route for the detailed router,,3233491,55,-0.400,-2.792,-0.732,103,,025-outline-and-columns.rst
+025,me_core,a7f2a2c,detailed route (stopped: DRT-0352 in the first antenna round),,,,,,,,,025-outline-and-columns.rst
+025,unadilla_me,03f54ba,trial: global route after repair (partition's placed LEF with run 024's timing views; outside make),,,,1.054,0.000,0.101,0,,025-outline-and-columns.rst
