@@ -125,3 +125,30 @@ round then stopped the stage::
 overflowing gcell as congested, which ``global_route -allow_congestion`` had left
 unflagged. ``flow/guides.tcl`` now makes the flagged guides again without the flag
 before each antenna round's detailed route, in the detailed-route and ECO stages.
+
+With the guides unflagged (2,803 in the first round), the first round's detailed route
+took 254 diodes and ended after its 64 iterations with 63 violations, all Metal5 shorts
+against the SRAM supply stripes::
+
+    violation type: Short
+        srcs: net:VDD_ME net:clknet_7_43__leaf_clk_regs
+        bbox = (3.6400, 841.0000) - (3.8400, 842.8000) on Layer Metal5
+
+Four nets carry them (``clknet_7_43__leaf_clk_regs``, ``net53163``, ``net58296``,
+``net61765``), 16 or 17 shorts each, along the west edge of the core beside
+``u_ref_half0`` (x 3.6 um, y 800 to 900 um) and along the east edge beside the vector
+field (x 3,300 to 3,490 um, y 500 to 800 um): each was routed north-south across an
+SRAM at the core's edge, where the SRAM leaves no layer for it, and so crosses every
+horizontal Metal5 stripe there. The first detailed route, before the diodes, had ended
+with none. The second round took 2 diodes (47 guides unflagged).
+
+State at the end of this pass: the partition's detailed-route stage was in its second
+antenna round, with the ECO stage (which routes every net again) and the final stage
+still to run; the top was not built on run 025's views, and no sign-off or own check
+was run on run 025. The sign-off figures and own checks that stand are run 024's.
+
+Left for the next pass: the four nets that cross the SRAMs at the core's edges (they
+join cells on both sides of a column: keep each net's sinks on one side, or leave a
+routing lane between the SRAMs and the edge); the 103 overflowing edges of the second
+global route against 14 of the first; then the ECO, the views, the top on them, both
+levels' sign-off and the own checks.

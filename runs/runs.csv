@@ -46,3 +46,5 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 025,me_core,a7f2a2c,new global route for the detailed router,,3233491,55,-0.400,-2.792,-0.732,103,,025-outline-and-columns.rst
 025,me_core,a7f2a2c,detailed route (stopped: DRT-0352 in the first antenna round),,,,,,,,,025-outline-and-columns.rst
 025,unadilla_me,03f54ba,trial: global route after repair (partition's placed LEF with run 024's timing views; outside make),,,,1.054,0.000,0.101,0,,025-outline-and-columns.rst
+025,me_core,f9314e1,detailed route before the antenna rounds,,,,,,,,0,025-outline-and-columns.rst
+025,me_core,f9314e1,detailed route after the first antenna round (254 diodes),,,,,,,,63,025-outline-and-columns.rst
