@@ -147,8 +147,17 @@ antenna round, with the ECO stage (which routes every net again) and the final s
 still to run; the top was not built on run 025's views, and no sign-off or own check
 was run on run 025. The sign-off figures and own checks that stand are run 024's.
 
-Left for the next pass: the four nets that cross the SRAMs at the core's edges (they
-join cells on both sides of a column: keep each net's sinks on one side, or leave a
-routing lane between the SRAMs and the edge); the 103 overflowing edges of the second
+The pins of the four nets, on the repaired placement (``5_route.odb``), show how they
+came to cross: the three signal nets join repair buffers (``wire*``, ``load_slew*``) at
+y 495 to 522 um, in the soft-blocked part of the channel below ``u_mv0``, with buffers
+and ``u_mv0``'s BIST address pin above it (y 779 to 832 um). A soft blockage keeps only
+the global placer out; the repairs and legalization put cells there. The clock leaf net
+is driven from the channel between ``u_ref_half0`` and ``u_ref_half1`` (y 1,085 um) and
+its sinks stand in the channel between ``u_tile0`` and ``u_tile1`` (y 1,448 to 1,523 um):
+the tree builder clustered sinks of two pockets and put their buffer in one of them.
+
+Left for the next pass: the four nets that cross the SRAMs at the core's edges (a hard
+blockage over the rest of the channel above the south row, which no cell then needs,
+and leaf clusters that do not span an SRAM pair); the 103 overflowing edges of the second
 global route against 14 of the first; then the ECO, the views, the top on them, both
 levels' sign-off and the own checks.
