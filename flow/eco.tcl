@@ -20,11 +20,10 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/6_eco.before.spef
-# the repairs' new and changed nets have no extracted wires. without an estimate they
-# were timed with pin loads alone (EST-0027), so that run 024 left sg13g2_buf_1 on new
-# nets that routed to 260 to 430 fF. placement estimates go first, for the repairs to
-# keep on those nets, and the extraction then replaces them on every routed net.
-estimate_parasitics -placement
+# the repairs' new and changed nets have no extracted wires and are timed with pin loads
+# alone (EST-0027), so that run 024 left sg13g2_buf_1 on new nets that routed to 260 to
+# 430 fF. placement estimates read under the extraction stopped repair_design with
+# EST-0104 (inconsistent parasitics state, run 025), so the extraction stands alone.
 foreach corner {slow fast} {
   read_spef -corner $corner $out/6_eco.before.spef
 }
