@@ -47,9 +47,9 @@ Changes
 * Global route: the repair runs with ``test_mode`` and ``scan_en`` free and the
   placement's slew margin (60%); the 10% most critical nets go first in the congestion
   iterations (``-critical_nets_percentage``).
-* ECO: placement estimates first, then the extraction over them, so that the nets that
-  the repairs make carry an estimate; ``test_mode`` is free for ``repair_design``; slew
-  margin 40% (was 20%).
+* ECO: ``test_mode`` is free for ``repair_design``; slew margin 40% (was 20%). Placement
+  estimates read under the extraction, so that the nets that the repairs make would
+  carry an estimate, stopped the stage (below) and were taken out again.
 * Top: ``flow/unadilla_me_cts.tcl`` takes delay buffers off the top registers' trunk,
   latest first, until their mean arrival at the slow corner is the partition's clock pin
   arrival plus its registers' mean (its view's ``.mean`` file). The tree builder's
@@ -142,9 +142,22 @@ SRAM at the core's edge, where the SRAM leaves no layer for it, and so crosses e
 horizontal Metal5 stripe there. The first detailed route, before the diodes, had ended
 with none. The second round took 2 diodes (47 guides unflagged).
 
-State at the end of this pass: the partition's detailed-route stage was in its second
-antenna round, with the ECO stage (which routes every net again) and the final stage
-still to run; the top was not built on run 025's views, and no sign-off or own check
+The second round ended with 117 violations, all Metal5 shorts of the same kind, and no
+antenna violation. Extracted, the routed partition gave setup -0.543 ns and hold -0.143
+ns at the slow corner, with 5 electrical misses (run 024 at the same point: -2.682 ns,
+-0.208 ns, 72 misses)::
+
+    eco: 5 electrical misses, setup -0.543 ns, hold -0.143 ns
+
+The ECO then stopped in ``repair_design``::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+after the placement estimates read under the extraction. The extraction stands alone
+again, as in run 024, and the ECO was started again from the routed database.
+
+State at the end of this pass: the partition's ECO stage (which routes every net again)
+was running, with the final stage and the views still to run; the top was not built on run 025's views, and no sign-off or own check
 was run on run 025. The sign-off figures and own checks that stand are run 024's.
 
 The pins of the four nets, on the repaired placement (``5_route.odb``), show how they

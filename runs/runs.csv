@@ -48,3 +48,5 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 025,unadilla_me,03f54ba,trial: global route after repair (partition's placed LEF with run 024's timing views; outside make),,,,1.054,0.000,0.101,0,,025-outline-and-columns.rst
 025,me_core,f9314e1,detailed route before the antenna rounds,,,,,,,,0,025-outline-and-columns.rst
 025,me_core,f9314e1,detailed route after the first antenna round (254 diodes),,,,,,,,63,025-outline-and-columns.rst
+025,me_core,f9314e1,detailed route after the second antenna round (2 diodes),,,,,,,,117,025-outline-and-columns.rst
+025,me_core,f9314e1,routed and extracted before the repairs,,,,-0.543,-2.390,-0.143,,117,025-outline-and-columns.rst
