@@ -24,8 +24,11 @@ column's top SRAM, and flat timing showed the top's registers 0.8 ns after the
 partition's. Run 025 (`runs/025-outline-and-columns.rst`) moves both levels to the
 outline for 53% utilization, puts the SRAM columns at the partition's north edge and
 balances the top's registers to the partition's by taking delay buffers off their
-trunk; its partition meets setup within 0.11 ns and hold at global route, and its
-routing had not reached a signed-off database when this was written. The RTL is frozen
+trunk. Its routed partition, extracted before the ECO, misses setup by 0.543 ns and
+hold by 0.143 ns at the slow corner with 5 electrical misses (run 024 at the same
+point: 2.682 ns, 0.208 ns, 72), and keeps 117 Metal5 shorts on four nets that cross
+SRAMs at the core's edges; its ECO, the top on its views and both levels' sign-off had
+not run when this was written. The RTL is frozen
 (see RTL freeze below).
 
 ## Targets and measured results
