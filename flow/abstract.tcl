@@ -12,7 +12,7 @@ read_db $out/$stage.odb
 read_timing_views $corner
 if {$stage eq "6_final"} {
   read_constraints_after_tree $sdc_func
-  read_spef $out/6_final.spef
+  read_corner_extraction $out/6_final.spef $corner
 } else {
   read_sdc $sdc_func
   source $rc_setup

@@ -1,13 +1,12 @@
 source flow/load_late.tcl
 source flow/guides.tcl
 
-# a level without repairs here passes its routed database on
-if {[info exists eco_repairs] && !$eco_repairs} {
-  file copy -force $out/6_route.odb $out/6_eco.odb
-  exit
-}
+# one step of the repair rounds on the routed database (flow/eco.sh): extract, or repair
+set step $::env(FLOW_ECO_STEP)
+set db_file $::env(FLOW_ECO_DB)
+set spef $::env(FLOW_ECO_SPEF)
 
-read_db $out/6_route.odb
+read_db $db_file
 read_corner_views
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
@@ -15,55 +14,174 @@ source $rc_setup
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# timing on the extracted wires
-# the extraction serves one corner, so its SPEF is read for both
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/6_eco.before.spef
-# the repairs' new and changed nets have no extracted wires and are timed with pin loads
-# alone (EST-0027), so that run 024 left sg13g2_buf_1 on new nets that routed to 260 to
-# 430 fF. placement estimates read under the extraction stopped repair_design with
-# EST-0104 (inconsistent parasitics state, run 025), so the extraction stands alone.
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/6_eco.before.spef
+proc electrical_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }
-puts "eco: before"
-report_check_types -max_slew -max_capacitance -max_fanout
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
 
-# a clean database is passed on as it is. it is copied, since extract_parasitics drops
-# the router's patches, and a database written after it breaks the minimum area rules
-# (run 024, 4,426 at the top).
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-puts [format "eco: %d electrical misses, setup %.3f ns, hold %.3f ns" $misses $setup_slack $hold_slack]
-if {$misses == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
-  file copy -force $out/6_route.odb $out/6_eco.odb
+proc report_state {tag} {
+  puts "eco: $tag"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
+
+if {$step eq "extract"} {
+  # one extraction, scaled for each corner as sign-off scales it. the setup and hold
+  # figures are judged as sign-off judges them, on the same views and the same
+  # parasitics; electrical limits with test_mode free, as the repairs see them.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_corner_extraction $spef $corner -corner $corner
+  }
+  report_state "extracted [file tail $db_file]"
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  unset_case_analysis [get_ports test_mode]
+  set misses [electrical_misses]
+  if {[info exists eco_repairs] && !$eco_repairs} {
+    set verdict kept
+  } elseif {$misses == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+    set verdict met
+  } else {
+    set verdict missed
+  }
+  set file [open $::env(FLOW_ECO_STATUS) w]
+  puts $file [format "%s %d %.3f %.3f" $verdict $misses $setup_slack $hold_slack]
+  close $file
   exit
 }
 
-# repairs on the routed database
-# only new and resized cells move. fill goes first, so that they find room.
+if {$step ne "repair"} {
+  error "eco: unknown step $step"
+}
+
+# repairs on the last round's extraction. only new and resized cells move. fill goes
+# first, so that they find room.
+set round $::env(FLOW_ECO_ROUND)
 remove_fillers
+# each cell's place, master, orientation and the nets on its pins, to find what changed
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient] $nets
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal3-$max_signal_layer
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -start_incremental
+
+# every net gets the incremental global route's estimate first, and the extraction then
+# replaces it on the nets that it holds, so that the nets that the repairs add or change
+# are timed on their new global routes until the next round's extraction judges them.
+# with the extraction alone they were timed with pin loads (EST-0027): in a trial round
+# on run 026's database, repair_design put an sg13g2_buf_1 on a new net that routed to
+# 0.107 pF, the repairs read +0.037 ns and the round's extraction -0.525 ns. a placement
+# estimate under the incremental route stops it with EST-0104.
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_corner_extraction $spef $corner -corner $corner
+}
+report_state "round $round, before"
+
 # as at global route, electrical repair sees the nets that test_mode holds constant
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# in a trial's second round repair_design stopped with RSZ-0074 (a net whose global route
+# reached one of its two pins); the round goes on with the steps below
+if {[catch {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin} message]} {
+  puts "eco: repair_design stopped: $message"
+}
+
+# a driver still over its capacitance limit gets a buffer beside it for all its loads
+# (run 026 and the trials: u_tile0.u_macro/B_DOUT[5], an SRAM output, at 80 fF against 64)
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set text [sta::redirect_string_end]
+set buffered 0
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} continue
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {![llength $loads]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_cap_${round}_$buffered -net_name eco_cap_net_${round}_$buffered
+  incr buffered
+}
+puts "eco: $buffered capacitance buffers"
+
+# repair_design left a net with 16 loads on one SRAM's B_BM pins over the fanout limit
+# of 8 (run 026, wire47230), with all its loads on one instance. such a net's loads are
+# split here into groups of eight, each behind a buffer at the group's centre.
+set max_fanout 8
+set split 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $max_fanout} continue
+  set loads [lsort -command {apply {{a b} {
+    lassign [$a getAvgXY] found_a xa ya
+    lassign [$b getAvgXY] found_b xb yb
+    expr {$xa < $xb ? -1 : ($xa > $xb ? 1 : 0)}
+  }}} $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
+    set group [lrange $loads $first [expr {$first + $max_fanout - 1}]]
+    set x 0
+    set y 0
+    set pins {}
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found px py
+      incr x $px
+      incr y $py
+      lappend pins [get_pins [$iterm getName]]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins $pins -location $location \
+      -buffer_name eco_fanout_${round}_$split -net_name eco_fanout_net_${round}_$split
+    incr split
+  }
+}
+puts "eco: $split fanout buffers"
+
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+foreach side {setup hold} {
+  if {$side eq "setup"} {
+    # without buffer removal: taking out a buffer that repair_design had just inserted
+    # stopped repair_timing with GRT-0013 (a net not in the incremental route's structures)
+    set command [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal]
+  } else {
+    set command [list repair_timing -hold -hold_margin $hold_margin -allow_setup_violations]
+  }
+  if {[catch $command message]} {
+    puts "eco: repair_timing -$side stopped: $message"
+  }
+}
+report_state "round $round, repaired"
 
+# legalize with every unchanged cell locked
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -79,76 +197,58 @@ foreach inst $locked {
 }
 check_placement
 
-# nets to route again
-# every signal net is routed again, from a new global route. in run 022 the router could not read
-# back the wires of 69 nets at SRAM pins and ports that it had written itself (DRT-1010),
-# and in run 024, with only the changed nets and those at SRAM pins and ports unrouted,
-# it started from 1,152,640 violations against the wires that it kept.
-set again [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  dict set again [$net getName] $net
+# only the nets whose pins changed or moved are routed again (a trial on run 026's
+# database: 47 cells, 94 nets, routed clean in 9 minutes, against 38 for every net). a
+# cell counts as changed when its place, master, orientation or the net on any of its
+# pins changed, or when it was removed; the nets on its pins before and after are both
+# routed again. a pin swap or a cloned gate moves loads between nets without moving a
+# cell, and the trials' first count, by place and master alone, missed them.
+set touched [dict create]
+set changed 0
+proc touch_net {name} {
+  upvar touched touched
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} return
+  dict set touched $name $net
 }
-foreach net [dict values $again] {
+set now [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [cell_state $inst]
+  dict set now $name 1
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  incr changed
+  foreach net_name [lindex $state 3] { if {$net_name ne ""} { touch_net $net_name } }
+  if {[dict exists $before $name]} {
+    foreach net_name [lindex [dict get $before $name] 3] { if {$net_name ne ""} { touch_net $net_name } }
+  }
+}
+dict for {name state} $before {
+  if {[dict exists $now $name]} continue
+  incr changed
+  foreach net_name [lindex $state 3] { if {$net_name ne ""} { touch_net $net_name } }
+}
+foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $again] nets to route again"
-global_route -critical_nets_percentage $critical_nets_percentage -guide_file $out/6_eco.guide -allow_congestion
+puts "eco: $changed cells new, changed or moved, [dict size $touched] nets to route again"
+global_route -end_incremental -guide_file $out/6_eco.r$round.guide
 
-# the new and changed nets get their loads from the new global route: the estimate over
-# the extraction leaves the extracted nets on the global route's wires as well, so this
-# pass is an electrical repair only. in a probe on run 025's routed database the
-# estimate read after the extraction raised no EST-0104 and gave -0.226 ns setup, -0.022
-# ns hold against the extraction's -0.543 and -0.143, so that timing is not repaired on
-# it. where the pass changes cells, they are legalized and the global route made again,
-# and the detailed router follows that one. in the probe the pass changed 6 cells (10 slew
-# misses on the global route's wires); the second global route warned EST-0026 (missing
-# route to pin) on every net while it cleared the first one's routes.
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports {scan_en test_mode}]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
-}
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-read_constraints_after_tree $sdc_func
-unset_case_analysis [get_ports scan_en]
-set changed 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
-    incr changed
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: $changed cells new or changed by the repair on the new global route"
-if {$changed} {
-  detailed_placement
-  check_placement
-  global_route -critical_nets_percentage $critical_nets_percentage -guide_file $out/6_eco.guide -allow_congestion
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set route_options [list -output_drc $out/6_eco.drc.rpt -drc_report_iter_step 5 -verbose 1]
+set route_options [list -output_drc $out/6_eco.r$round.drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
   repair_antennas -ratio_margin 0
   check_placement
   clear_guide_congestion
   detailed_route {*}$route_options
 }
-check_antennas -report_file $out/6_eco.antenna.rpt
+check_antennas -report_file $out/6_eco.r$round.antenna.rpt
 
 filler_placement $fill_cells
 global_connect
 check_placement
 
-write_db $out/6_eco.odb
+write_db $::env(FLOW_ECO_RESULT)

@@ -101,10 +101,11 @@ $(call flow_stamp,$(1),6_route,routing,$(FLOW_BUILD)/$(1)/5_route.odb flow/detai
 $(FLOW_BUILD)/$(1)/6_route.odb: $(FLOW_BUILD)/$(1)/6_route.inputs
 	$(call flow_run,$(1),6_route,$(FLOW_OPENROAD) flow/detail_route.tcl)
 
-# repairs on the extracted routed database, with the changed nets routed again
-$(call flow_stamp,$(1),6_eco,routing|clock tree|constraints,$(FLOW_BUILD)/$(1)/6_route.odb flow/eco.tcl flow/guides.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc))
+# repairs on the extracted routed database in rounds, each with the nets that it touched
+# routed again, until an extraction meets the limits (flow/eco.sh)
+$(call flow_stamp,$(1),6_eco,routing|clock tree|constraints,$(FLOW_BUILD)/$(1)/6_route.odb flow/eco.sh flow/eco.tcl flow/guides.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc))
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.inputs
-	$(call flow_run,$(1),6_eco,$(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_run,$(1),6_eco,sh flow/eco.sh $(FLOW_OPENROAD))
 
 $(call flow_stamp,$(1),6_final,routing,$(FLOW_BUILD)/$(1)/6_eco.odb flow/final.tcl flow/gds.py flow/scan_def.py flow/load_late.tcl $(flow_common) $(2))
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.inputs

@@ -92,6 +92,9 @@ set setup_margin 0.2
 # scan
 set scan_stitched 0
 set scan_chains {clk 8}
+# sign-off's port buffer check (run 026) wants a buffer between each output port and its
+# driver, so the chains' last flops drive their scan_out ports through one, as at the top
+set scan_port_buffer sg13g2_buf_1
 
 # clock tree
 set cts_cluster_diameter 60

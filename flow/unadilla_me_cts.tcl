@@ -92,7 +92,32 @@ proc balance_remove {inst} {
   odb::dbNet_destroy $output
 }
 
+# the partition's clock gate drives the partition's clock pin, whose view carries the
+# pin's whole net inside the partition (0.21 pF). in run 026 the gate, an sg13g2_slgcp_1,
+# drove it with a 1.587 ns slew (flat timing). a root buffer after each such gate drives
+# the pin, before the balance, which then counts its delay.
+proc buffer_gated_block_clocks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::clock_gate_cell} continue
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell $::clock_root_buffer -net [get_nets [$net getName]] \
+      -load_pins [get_pins [$inst getName]/clk] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_gated_[$inst getName] -net_name clknet_gated_[$inst getName]
+    incr count
+  }
+  puts "balance: $count root buffers after the partitions' clock gates"
+}
+
 read_constraints_after_tree $sdc_func
+buffer_gated_block_clocks
 estimate_parasitics -placement
 set target [balance_target]
 set removed 0

@@ -1,6 +1,13 @@
 source flow/kit.tcl
 sta::set_thread_count 4
 
+# the standard-cell views that sign-off reads at each level: the platform's Liberty, whose
+# revision (0.1.3) times the routed partition as sign-off does; the kit's library folder
+# holds 0.1.4, which read run 026's partition 0.18 ns slower at the slow corner
+foreach key $corners {
+  set cell_lib($key) $platform/lib/sg13g2_stdcell_$cell_corner($key).lib
+}
+
 set mode $::env(FLAT_MODE)
 set corner_name $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
