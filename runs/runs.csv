@@ -63,3 +63,15 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 026,me_core,84ec22f,ECO (every net routed again) and sign-off,,3242087,56,-0.444,-4.915,,,0,026-pockets-and-clock-crossings.rst
 026,me_core,84ec22f,trial: incremental ECO round on the ECO's database (94 nets routed again),,,,-0.320,-3.942,0.100,,0,026-pockets-and-clock-crossings.rst
 026,both,84ec22f,flat timing of both routed levels,,,52.9,-0.629,-20.293,0.033,,,026-pockets-and-clock-crossings.rst
+027,me_core,05376a9,clock tree (timed on sign-off's Liberty from here),,,,-0.047,-0.047,0.080,,,027-signoff-views-and-eco-rounds.rst
+027,me_core,05376a9,global route after repair,,,,0.175,0.000,0.100,8,,027-signoff-views-and-eco-rounds.rst
+027,me_core,05376a9,detailed route after two antenna rounds (238 and 6 diodes),,,,-0.120,-0.714,0.042,48,0,027-signoff-views-and-eco-rounds.rst
+027,me_core,05376a9,ECO round 0: extraction of the routed partition,,,,-0.504,-8.847,-0.013,,0,027-signoff-views-and-eco-rounds.rst
+027,me_core,05376a9,ECO round 1 (1066 cells changed; 3247 nets routed again),,,,-0.044,-0.047,0.082,,0,027-signoff-views-and-eco-rounds.rst
+027,me_core,05376a9,ECO round 2 (29 cells; 73 nets),,,,-0.047,-0.053,0.082,,0,027-signoff-views-and-eco-rounds.rst
+027,me_core,05376a9,ECO round 3 (2 cells; 9 nets),,3220496,,-0.044,-0.044,0.082,,0,027-signoff-views-and-eco-rounds.rst
+027,me_core,05376a9,sign-off,70772,1536153,,-0.044,-0.044,0.082,,0,027-signoff-views-and-eco-rounds.rst
+027,unadilla_me,05376a9,clock tree (root buffer after the partition clock gate),,,,0.707,0.000,0.102,,,027-signoff-views-and-eco-rounds.rst
+027,unadilla_me,05376a9,routed and extracted (no ECO repairs),,,,0.346,0.000,0.046,0,0,027-signoff-views-and-eco-rounds.rst
+027,unadilla_me,05376a9,sign-off,2195,76254,,0.373,0.000,0.046,,0,027-signoff-views-and-eco-rounds.rst
+027,both,05376a9,flat timing of both routed levels,,,52.5,-0.044,-0.044,0.046,,,027-signoff-views-and-eco-rounds.rst
