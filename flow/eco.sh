@@ -9,7 +9,7 @@
 # the last round's database becomes 6_eco.odb, with the summary in 6_eco.rounds.
 set -eu
 out=$FLOW_OUT
-rounds=${FLOW_ECO_ROUNDS:-3}
+rounds=${FLOW_ECO_ROUNDS:-4}
 summary=$out/6_eco.rounds
 : > "$summary"
 

@@ -7,7 +7,20 @@ set db_file $::env(FLOW_ECO_DB)
 set spef $::env(FLOW_ECO_SPEF)
 
 read_db $db_file
-read_corner_views
+if {$step eq "extract"} {
+  # the typical corner too, for sign-off's clock-pin slew limit, which holds there
+  define_corners slow fast typ
+  foreach corner {slow fast typ} {
+    foreach lib [concat [list $cell_lib($corner)] $sram_libs($corner)] {
+      read_liberty -corner $corner $lib
+    }
+    foreach hardened $hardened_blocks {
+      read_liberty -corner $corner [dict get $hardened lib_$corner]
+    }
+  }
+} else {
+  read_corner_views
+}
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
 source $rc_setup
@@ -33,7 +46,7 @@ if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $spef
-  foreach corner {slow fast} {
+  foreach corner {slow fast typ} {
     read_corner_extraction $spef $corner -corner $corner
   }
   report_state "extracted [file tail $db_file]"
@@ -43,6 +56,34 @@ if {$step eq "extract"} {
   set hold_slack [sta::worst_slack -min]
   unset_case_analysis [get_ports test_mode]
   set misses [electrical_misses]
+
+  # register clock pins over sign-off's 150 ps at the typical corner, less a 5 ps margin
+  # (run 027: 153.08 ps at one pin). the drivers of their nets go to the next repair step.
+  set clock_slew_limit 0.145
+  set clock_pins 0
+  set clock_drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    sta::redirect_string_begin
+    report_slews -scenes typ -digits 4 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
+      error "eco: no slew at [get_full_name $pin]: $text"
+    }
+    set slew [expr {max($rise_early, $rise_late, $fall_early, $fall_late)}]
+    if {$slew <= $clock_slew_limit} continue
+    incr clock_pins
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set clock_drivers [[$iterm getInst] getName] $slew
+      }
+    }
+  }
+  puts "eco: $clock_pins register clock pins over $clock_slew_limit ns at the typical corner, on [dict size $clock_drivers] nets"
+  set file [open [file rootname $spef].clock w]
+  puts $file [dict keys $clock_drivers]
+  close $file
+  incr misses $clock_pins
+
   if {[info exists eco_repairs] && !$eco_repairs} {
     set verdict kept
   } elseif {$misses == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
@@ -96,35 +137,106 @@ foreach corner {slow fast} {
 }
 report_state "round $round, before"
 
-# as at global route, electrical repair sees the nets that test_mode holds constant
-unset_case_analysis [get_ports {scan_en test_mode}]
-# in a trial's second round repair_design stopped with RSZ-0074 (a net whose global route
-# reached one of its two pins); the round goes on with the steps below
-if {[catch {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin} message]} {
-  puts "eco: repair_design stopped: $message"
+# setup repair with buffer removal comes first, while every net is in the incremental
+# route's structures. run 027's last miss (u_bist/_3654_ to _3661_) passes, at global
+# route, 20 wire and fanout buffers of the earlier stages in series, which the later
+# pass, with no buffer removal, cannot take out.
+if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100} message]} {
+  puts "eco: repair_timing -setup with buffer removal stopped: $message"
 }
 
-# a driver still over its capacitance limit gets a buffer beside it for all its loads
-# (run 026 and the trials: u_tile0.u_macro/B_DOUT[5], an SRAM output, at 80 fF against 64)
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set text [sta::redirect_string_end]
-set buffered 0
-foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} continue
-  set net [get_nets -quiet -of_objects $pin]
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {![llength $loads]} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_cap_${round}_$buffered -net_name eco_cap_net_${round}_$buffered
-  incr buffered
+# as at global route, electrical repair sees the nets that test_mode holds constant
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# repair_design stops with RSZ-0074 on a net whose incremental global route reaches only
+# some of its pins (run 027's second and third rounds: u_bist/net50015, before it reached
+# the slew misses). such a net and its driver are left as they are, and repair_design
+# starts again. long wires get repeaters too, as run 027's last setup miss crossed the
+# partition on wires of up to 0.40 pF. the limit is just under the spacing at which
+# repair_design finds the kit's buffers delay-optimal (RSZ-0065: 1,471 um), so that no
+# repeater adds delay.
+set eco_wire_length 1400
+set kept_objects {}
+proc repair_electrical {} {
+  global eco_slew_margin eco_cap_margin eco_wire_length kept_objects
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_design -max_wire_length $eco_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074\][^\n]*net '([^']+)'} $log -> net_name]} {
+      puts "eco: repair_design stopped: $message"
+      return
+    }
+    puts "eco: repair_design stopped on $net_name, which is kept as it is"
+    set net [get_nets $net_name]
+    set_dont_touch $net
+    lappend kept_objects $net
+    set drivers [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $drivers]} {
+      set_dont_touch $drivers
+      lappend kept_objects $drivers
+    }
+  }
+  puts "eco: repair_design stopped on ten nets"
 }
-puts "eco: $buffered capacitance buffers"
+
+# a driver still over its slew or capacitance limit gets a buffer beside it for all its
+# loads (run 026 and the trials: u_tile0.u_macro/B_DOUT[5], an SRAM output, at 80 fF
+# against 64). a buffer of this ECO's that still misses is sized up instead.
+proc buffer_violating_drivers {tag} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -max_count 100000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  set buffered 0
+  set resized 0
+  foreach net $nets {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[$driver getInst] isDoNotTouch]} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set index [lsearch -exact $sizes $master]
+    if {[string match eco_* [$inst getName]] && $index >= 0} {
+      if {$index + 1 < [llength $sizes]} {
+        replace_cell [get_cells [$inst getName]] [lindex $sizes [expr {$index + 1}]]
+        incr resized
+      }
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    if {![llength $loads]} continue
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_${tag}_$buffered -net_name eco_${tag}_net_$buffered
+    incr buffered
+  }
+  puts "eco: $buffered slew and capacitance buffers, $resized sized up"
+}
+
+repair_electrical
+buffer_violating_drivers electrical_${round}
 
 # repair_design left a net with 16 loads on one SRAM's B_BM pins over the fanout limit
 # of 8 (run 026, wire47230), with all its loads on one instance. such a net's loads are
@@ -179,6 +291,87 @@ foreach side {setup hold} {
     puts "eco: repair_timing -$side stopped: $message"
   }
 }
+
+# the timing repairs' cells held to the electrical limits too: in run 027 the first
+# round's extraction found 6 slew pins over, with test_mode free, that no repair had met
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_electrical
+buffer_violating_drivers electrical_${round}_late
+read_constraints_after_tree $sdc_func
+unset_case_analysis [get_ports scan_en]
+
+# clock nets over the slew limit at the typical corner in the last extraction. a driver
+# is sized up within the tree's buffers, and a driver of the largest size gets a copy
+# beside it, with the same input, for the eastern half of its sinks, so that the sinks
+# keep their depth in the tree.
+set clock_file [file rootname $spef].clock
+if {![file exists $clock_file]} {
+  error "eco: $clock_file is missing"
+}
+set file [open $clock_file]
+set clock_drivers [read $file]
+close $file
+set resized 0
+set copied 0
+foreach name $clock_drivers {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set index [lsearch -exact $clock_buffers [$master getName]]
+  if {$index < 0} {
+    puts "eco: clock driver $name ([$master getName]) is not one of the tree's buffers"
+    continue
+  }
+  if {$index + 1 < [llength $clock_buffers]} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
+    incr resized
+    continue
+  }
+  set input_net ""
+  set output_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  set sinks {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set east [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  if {![llength $east] || [llength $sinks] < 2} {
+    puts "eco: clock driver $name has one sink"
+    continue
+  }
+  set copy [odb::dbInst_create $block $master eco_clock_${round}_$copied]
+  set net [odb::dbNet_create $block eco_clock_net_${round}_$copied]
+  $net setSigType CLOCK
+  set x 0
+  set y 0
+  foreach sink $east {
+    lassign $sink iterm px py
+    $iterm disconnect
+    $iterm connect $net
+    incr x $px
+    incr y $py
+  }
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $copy setLocation [expr {$x / [llength $east]}] [expr {$y / [llength $east]}]
+  $copy setPlacementStatus PLACED
+  incr copied
+}
+puts "eco: $resized clock drivers sized up, $copied copied"
 report_state "round $round, repaired"
 
 # legalize with every unchanged cell locked
@@ -251,4 +444,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+foreach object $kept_objects {
+  unset_dont_touch $object
+}
 write_db $::env(FLOW_ECO_RESULT)
