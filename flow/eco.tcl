@@ -137,14 +137,6 @@ foreach corner {slow fast} {
 }
 report_state "round $round, before"
 
-# setup repair with buffer removal comes first, while every net is in the incremental
-# route's structures. run 027's last miss (u_bist/_3654_ to _3661_) passes, at global
-# route, 20 wire and fanout buffers of the earlier stages in series, which the later
-# pass, with no buffer removal, cannot take out.
-if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100} message]} {
-  puts "eco: repair_timing -setup with buffer removal stopped: $message"
-}
-
 # as at global route, electrical repair sees the nets that test_mode holds constant
 unset_case_analysis [get_ports {scan_en test_mode}]
 
@@ -281,8 +273,12 @@ read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
 foreach side {setup hold} {
   if {$side eq "setup"} {
-    # without buffer removal: taking out a buffer that repair_design had just inserted
-    # stopped repair_timing with GRT-0013 (a net not in the incremental route's structures)
+    # without buffer removal: taking out a buffer stops repair_timing with GRT-0013 (a net
+    # not in the incremental route's structures), after a buffer that repair_design had
+    # just inserted, and in run 028's first round, before any repair, after one of the
+    # routed database's. that round's session then timed every path at +0.052 ns or
+    # better, yet the reset tree's buffers stayed sg13g2_buf_1 and its extraction read
+    # -0.501 ns.
     set command [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal]
   } else {
     set command [list repair_timing -hold -hold_margin $hold_margin -allow_setup_violations]
