@@ -140,29 +140,25 @@ report_state "round $round, before"
 # as at global route, electrical repair sees the nets that test_mode holds constant
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# repair_design stops with RSZ-0074 on a net whose incremental global route reaches only
-# some of its pins (run 027's second and third rounds: u_bist/net50015, before it reached
-# the slew misses). such a net and its driver are left as they are, and repair_design
-# starts again. long wires get repeaters too, as run 027's last setup miss crossed the
-# partition on wires of up to 0.40 pF. the limit is just under the spacing at which
-# repair_design finds the kit's buffers delay-optimal (RSZ-0065: 1,471 um), so that no
-# repeater adds delay.
-set eco_wire_length 1400
-set kept_objects {}
-proc repair_electrical {} {
-  global eco_slew_margin eco_cap_margin eco_wire_length kept_objects
+# the repairs stop with RSZ-0074 on a net whose incremental global route reaches only
+# some of its pins (run 027's second and third rounds: u_bist/net50015, before
+# repair_design reached the slew misses). such a net and its driver are kept as they
+# are, and the repair starts again. they are released after it, since in run 028's
+# second round three of the nets so kept lay on the worst setup path.
+proc repair_past_partial_routes {command} {
+  set kept_objects {}
   for {set attempt 1} {$attempt <= 10} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {repair_design -max_wire_length $eco_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin} message]
+    set failed [catch $command message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      return
+      break
     }
     if {![regexp {RSZ-0074\][^\n]*net '([^']+)'} $log -> net_name]} {
-      puts "eco: repair_design stopped: $message"
-      return
+      puts "eco: [lindex $command 0] stopped: $message"
+      break
     }
-    puts "eco: repair_design stopped on $net_name, which is kept as it is"
+    puts "eco: [lindex $command 0] stopped on $net_name, which is kept as it is"
     set net [get_nets $net_name]
     set_dont_touch $net
     lappend kept_objects $net
@@ -172,7 +168,17 @@ proc repair_electrical {} {
       lappend kept_objects $drivers
     }
   }
-  puts "eco: repair_design stopped on ten nets"
+  if {$attempt > 10} {
+    puts "eco: [lindex $command 0] stopped on ten nets"
+  }
+  foreach object $kept_objects {
+    unset_dont_touch $object
+  }
+}
+
+proc repair_electrical {} {
+  global eco_slew_margin eco_cap_margin
+  repair_past_partial_routes [list repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin]
 }
 
 # a driver still over its slew or capacitance limit gets a buffer beside it for all its
@@ -271,22 +277,13 @@ puts "eco: $split fanout buffers"
 
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
-foreach side {setup hold} {
-  if {$side eq "setup"} {
-    # without buffer removal: taking out a buffer stops repair_timing with GRT-0013 (a net
-    # not in the incremental route's structures), after a buffer that repair_design had
-    # just inserted, and in run 028's first round, before any repair, after one of the
-    # routed database's. that round's session then timed every path at +0.052 ns or
-    # better, yet the reset tree's buffers stayed sg13g2_buf_1 and its extraction read
-    # -0.501 ns.
-    set command [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal]
-  } else {
-    set command [list repair_timing -hold -hold_margin $hold_margin -allow_setup_violations]
-  }
-  if {[catch $command message]} {
-    puts "eco: repair_timing -$side stopped: $message"
-  }
-}
+# without buffer removal: taking out a buffer stops repair_timing with GRT-0013 when the
+# net that it merges is one of the routed database's that the incremental route does not
+# hold (u_search/u_vector_field/net60700, in run 027's first ECO and in a setup pass
+# ahead of repair_design in run 028's first round, whose extraction then read -0.501 ns
+# against the session's +0.052 ns).
+repair_past_partial_routes [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal]
+repair_past_partial_routes [list repair_timing -hold -hold_margin $hold_margin -allow_setup_violations]
 
 # the timing repairs' cells held to the electrical limits too: in run 027 the first
 # round's extraction found 6 slew pins over, with test_mode free, that no repair had met
@@ -440,7 +437,4 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-foreach object $kept_objects {
-  unset_dont_touch $object
-}
 write_db $::env(FLOW_ECO_RESULT)
