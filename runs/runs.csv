@@ -75,3 +75,11 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 027,unadilla_me,05376a9,routed and extracted (no ECO repairs),,,,0.346,0.000,0.046,0,0,027-signoff-views-and-eco-rounds.rst
 027,unadilla_me,05376a9,sign-off,2195,76254,,0.373,0.000,0.046,,0,027-signoff-views-and-eco-rounds.rst
 027,both,05376a9,flat timing of both routed levels,,,52.5,-0.044,-0.044,0.046,,,027-signoff-views-and-eco-rounds.rst
+028,me_core,cd49782,clock tree (rebuilt from synthesis on a new machine; run 027's figures again),,,,-0.047,-0.047,0.080,,,028-eco-electrical-and-clock-slew.rst
+028,me_core,cd49782,global route after repair,,,,0.175,0.000,0.100,8,,028-eco-electrical-and-clock-slew.rst
+028,me_core,cd49782,detailed route after two antenna rounds (238 and 6 diodes),,,,-0.120,-0.714,0.042,48,0,028-eco-electrical-and-clock-slew.rst
+028,me_core,1a2cdba,ECO round 0: extraction of the routed partition (5 misses with the typical clock pins),,,,-0.504,-8.847,-0.013,,0,028-eco-electrical-and-clock-slew.rst
+028,me_core,1a2cdba,first ECO round 1 with a setup pass ahead of repair_design (GRT-0013; stopped),,,,-0.501,-1.870,0.082,,0,028-eco-electrical-and-clock-slew.rst
+028,me_core,9d4e0db,ECO round 1 (1277 cells changed; 3553 nets routed again; 1 clock pin over),,,,-0.241,-1.218,0.082,,0,028-eco-electrical-and-clock-slew.rst
+028,me_core,9d4e0db,ECO round 2 (84 cells; 210 nets; no electrical or clock-pin miss),,,,-0.215,-1.022,0.082,,0,028-eco-electrical-and-clock-slew.rst
+028,me_core,9d4e0db,ECO round 3 (19 cells; 48 nets); stopped before round 4,,,,-0.222,-1.015,0.082,,0,028-eco-electrical-and-clock-slew.rst

@@ -29,6 +29,15 @@ partition's PASS (its LVS item failed only on the pending row of run 026, which 
 fails and is removed). Flat timing of both levels misses only the partition's
 endpoint. Both levels fill 52.5% of the top's core. The RTL is frozen (see RTL freeze below).
 
+Run 028 (`runs/028-eco-electrical-and-clock-slew.rst`) rebuilt the partition from
+synthesis on a new machine (run 027's stage figures again) and ran an extended ECO,
+which also checks register clock pins at the typical corner, steps past repair_design's
+RSZ-0074 stops and buffers the drivers of the last slew and capacitance misses. Its
+rounds removed every electrical and clock-pin miss that the flow's extraction finds, but setup ended at -0.222 ns
+(run 027: -0.044), with long-wire repeaters of the ECO on the worst path. The flow now
+leaves those out; it has not been run since, and run 028's partition has not been
+through `signoff run`. The figures below are run 027's.
+
 ## Targets and measured results
 
 | target | specification | measured | source |
