@@ -22,9 +22,10 @@ on this machine.
 On the clock tree stage's database, with placement parasitics, the net of
 ``u_search/u_scheduler/_3818_`` (an ``sg13g2_inv_1`` at x 1,874 um) reaches loads at x
 761 to 767 um and at x 2,600 to 2,607 um, so its loads see 2.384 ns of slew (limit
-2.507) before routing. The typical corner's clock slew at ``u_search/u_vector_field/
-_1894_/CLK``, run 027's miss, comes from ``clkbuf_7_121__f_clk_regs`` (sg13g2_buf_16),
-which drives two registers and two leaf buffers over long wires.
+2.507) before routing. The typical corner's clock slew at
+``u_search/u_vector_field/_1894_/CLK``, run 027's miss, comes from
+``clkbuf_7_121__f_clk_regs`` (sg13g2_buf_16), which drives two registers and two leaf
+buffers over long wires.
 
 Changes
 -------
