@@ -132,9 +132,112 @@ global_route -start_incremental
 # 0.107 pF, the repairs read +0.037 ns and the round's extraction -0.525 ns. a placement
 # estimate under the incremental route stops it with EST-0104.
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  read_corner_extraction $spef $corner -corner $corner
+
+# the global-route estimate is scaled to the extraction, on the nets of the paths that
+# the repairs will work on. unscaled, it read a net of run 029's first try at 0.218 pF
+# that the extraction put at 0.301 pF, and that try's worst path 0.30 ns better than the
+# extraction did; once a repair touched nets of that path, they were timed on the
+# estimate, the repairs read +0.061 ns and the round's extraction -0.125 ns. a ratio
+# over a sample of all nets of 0.02 pF or more was 1.13 at the slow corner, too little
+# for such nets. the wire capacitance of the nets on the paths that miss the repair's
+# setup margin is read under the extraction and under the estimate, and each corner's
+# layer capacitance is scaled by the ratio of the sums, for the nets that the repairs add
+# or change; the extraction is then read again for every other net.
+proc wire_capacitance {names corner} {
+  set caps {}
+  foreach name $names {
+    sta::redirect_string_begin
+    set failed [catch {report_net -corner $corner -digits 5 $name} message]
+    set text [sta::redirect_string_end]
+    if {$failed || ![regexp {Wire capacitance: *([0-9.]+)} $text -> cap]} {
+      error "eco: no wire capacitance for net $name at the $corner corner: $message"
+    }
+    lappend caps $cap
+  }
+  return $caps
 }
+proc read_extraction {} {
+  global spef
+  foreach corner {slow fast} {
+    read_corner_extraction $spef $corner -corner $corner
+  }
+}
+read_extraction
+set sample {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin -corner slow] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    set name [get_full_name $net]
+    if {[lsearch -exact $sample $name] < 0 && ![regexp {[][*?\\]} $name]} {
+      lappend sample $name
+    }
+  }
+}
+# the rounds after the first have few failing paths: below 20 nets of 0.02 pF or more,
+# every tenth signal net joins the sample
+set long 0
+foreach cap [wire_capacitance $sample slow] {
+  if {$cap >= 0.02} {
+    incr long
+  }
+}
+if {$long < 20} {
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[incr index] % 10 == 0 && ![regexp {[][*?\\]} [$net getName]]} {
+      lappend sample [$net getName]
+    }
+  }
+}
+set extracted [dict create]
+foreach corner {slow fast} {
+  dict set extracted $corner [wire_capacitance $sample $corner]
+}
+estimate_parasitics -global_routing
+set estimated [dict create]
+foreach corner {slow fast} {
+  dict set estimated $corner [wire_capacitance $sample $corner]
+}
+set layer_rc {}
+set file [open $rc_setup]
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_layer_rc -layer (Metal[2-5]) -resistance (\S+) -capacitance (\S+)$} $line -> layer res cap]} {
+    lappend layer_rc $layer [list $res $cap]
+  }
+}
+close $file
+if {[llength $layer_rc] != 8} {
+  error "eco: $rc_setup gives no resistance and capacitance for Metal2 to Metal5"
+}
+foreach corner {slow fast} {
+  set sum_estimated 0.0
+  set sum_extracted 0.0
+  set nets 0
+  foreach estimate [dict get $estimated $corner] extraction [dict get $extracted $corner] {
+    if {$estimate >= 0.02} {
+      set sum_estimated [expr {$sum_estimated + $estimate}]
+      set sum_extracted [expr {$sum_extracted + $extraction}]
+      incr nets
+    }
+  }
+  if {$nets < 20} {
+    error "eco: only $nets sampled nets of 0.02 pF or more to scale the estimate by"
+  }
+  set ratio [expr {$sum_extracted / $sum_estimated}]
+  puts [format "eco: estimate scaled by %.3f at the %s corner, from %d nets of 0.02 pF or more (%d sampled, %d on the paths)" \
+    $ratio $corner $nets [llength $sample] $long]
+  foreach {layer rc} $layer_rc {
+    lassign $rc res cap
+    set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $ratio}] -corner $corner
+  }
+}
+read_extraction
 report_state "round $round, before"
 
 # as at global route, electrical repair sees the nets that test_mode holds constant
