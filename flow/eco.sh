@@ -15,6 +15,12 @@ summary=$out/6_eco.rounds
 
 db=$out/6_route.odb
 round=0
+# the best round so far: fewest misses, then the best setup slack. a round that does not
+# improve on it ends the rounds, and the best round's database is passed on (run 029's
+# first try: -0.083 ns after round 1, -0.125 and -0.113 ns after rounds 2 and 3).
+best_round=
+best_misses=
+best_slack=
 while :; do
   status=$out/6_eco.$round.status
   rm -f "$status"
@@ -31,6 +37,20 @@ while :; do
   echo "round $round: $(cat "$status")" | tee -a "$summary"
   # status: met|missed|kept electrical-misses setup-slack hold-slack
   verdict=$(cut -d' ' -f1 "$status")
+  misses=$(cut -d' ' -f2 "$status")
+  slack=$(cut -d' ' -f3 "$status")
+  if [ -z "$best_round" ] || [ "$misses" -lt "$best_misses" ] || \
+      { [ "$misses" -eq "$best_misses" ] && awk -v a="$slack" -v b="$best_slack" 'BEGIN { exit !(a > b) }'; }; then
+    best_round=$round
+    best_misses=$misses
+    best_slack=$slack
+    best_db=$db
+  else
+    echo "round $round: no better than round $best_round ($best_misses misses, $best_slack ns), whose database is kept" | tee -a "$summary"
+    round=$best_round
+    db=$best_db
+    break
+  fi
   if [ "$verdict" != missed ] || [ "$round" -ge "$rounds" ]; then
     break
   fi
