@@ -27,13 +27,53 @@ source $rc_setup
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
+# electrical limits are checked one corner at a time. with several corners loaded,
+# report_check_types and sta's violation counts left out u_tile0.u_macro/B_DOUT[4] at
+# 64.6 fF against 64 at the slow corner, which report_check_types -corner slow lists and
+# sign-off failed (run 029).
+set eco_corners [expr {$step eq "extract" ? {slow fast typ} : {slow fast}}]
+proc corner_violators {corner {checks {-max_slew -max_capacitance -max_fanout}}} {
+  # the list of violators, and the worst pin of each check, which can be a violator that
+  # the list leaves out (B_DOUT[4] above: -0.0006 pF of slack)
+  sta::redirect_string_begin
+  report_check_types {*}$checks -violators -corner $corner -max_count 100000 -no_line_splits -digits 4
+  report_check_types {*}$checks -corner $corner -no_line_splits -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  set lines 0
+  set read 0
+  foreach line [split $text \n] {
+    if {![string match {*(VIOLATED)*} $line]} continue
+    incr lines
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      incr read
+      if {[lsearch -exact $pins $name] < 0} {
+        lappend pins $name
+      }
+    }
+  }
+  if {$read != $lines} {
+    error "eco: [expr {$lines - $read}] electrical violations at the $corner corner not read: $text"
+  }
+  return $pins
+}
 proc electrical_misses {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+  set pins {}
+  foreach corner $::eco_corners {
+    foreach pin [corner_violators $corner] {
+      if {[lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  llength $pins
 }
 
 proc report_state {tag} {
   puts "eco: $tag"
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  foreach corner $::eco_corners {
+    puts "eco: electrical misses at the $corner corner: [corner_violators $corner]"
+  }
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
@@ -290,12 +330,12 @@ proc repair_electrical {} {
 proc buffer_violating_drivers {tag} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -max_count 100000 -no_line_splits
-  set text [sta::redirect_string_end]
+  set names {}
+  foreach corner $::eco_corners {
+    lappend names {*}[corner_violators $corner {-max_slew -max_capacitance}]
+  }
   set nets {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} continue
+  foreach name $names {
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
