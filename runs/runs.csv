@@ -83,3 +83,12 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 028,me_core,9d4e0db,ECO round 1 (1277 cells changed; 3553 nets routed again; 1 clock pin over),,,,-0.241,-1.218,0.082,,0,028-eco-electrical-and-clock-slew.rst
 028,me_core,9d4e0db,ECO round 2 (84 cells; 210 nets; no electrical or clock-pin miss),,,,-0.215,-1.022,0.082,,0,028-eco-electrical-and-clock-slew.rst
 028,me_core,9d4e0db,ECO round 3 (19 cells; 48 nets); stopped before round 4,,,,-0.222,-1.015,0.082,,0,028-eco-electrical-and-clock-slew.rst
+029,me_core,6fe6b42,first try ECO round 1 (1069 cells changed; 3256 nets routed again),,,,-0.083,-0.258,0.082,,0,029-eco-scaled-estimate.rst
+029,me_core,6fe6b42,first try ECO round 2 (29 cells; 77 nets; repairs read +0.061 on the estimate),,,,-0.125,-0.460,0.082,,0,029-eco-scaled-estimate.rst
+029,me_core,6fe6b42,first try ECO round 3 (9 cells; 27 nets); stopped,,,,-0.113,-0.395,0.082,,0,029-eco-scaled-estimate.rst
+029,me_core,3f67d07,trial round on the first try's round 1 with the scaled estimate (83 cells; 447 nets),,,,-0.049,-0.049,0.082,,0,029-eco-scaled-estimate.rst
+029,me_core,d00fcaf,ECO round 1 with the scaled estimate (1085 cells; 3538 nets; FLOW_ECO_ROUNDS=1),,,,-0.041,-0.041,0.082,,0,029-eco-scaled-estimate.rst
+029,me_core,d00fcaf,sign-off,70772,1536230,,-0.041,-0.041,0.082,,0,029-eco-scaled-estimate.rst
+029,unadilla_me,d00fcaf,routed and extracted (no ECO repairs),,,,0.483,0.000,0.025,0,0,029-eco-scaled-estimate.rst
+029,unadilla_me,d00fcaf,sign-off,2195,76210,,0.555,0.000,0.025,,0,029-eco-scaled-estimate.rst
+029,both,d00fcaf,flat timing of both routed levels,,,,-0.041,-0.041,0.025,,,029-eco-scaled-estimate.rst
