@@ -92,3 +92,5 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 029,unadilla_me,d00fcaf,routed and extracted (no ECO repairs),,,,0.483,0.000,0.025,0,0,029-eco-scaled-estimate.rst
 029,unadilla_me,d00fcaf,sign-off,2195,76210,,0.555,0.000,0.025,,0,029-eco-scaled-estimate.rst
 029,both,d00fcaf,flat timing of both routed levels,,,,-0.041,-0.041,0.025,,,029-eco-scaled-estimate.rst
+030,me_core,2302f74,ECO rounds 1 to 4 with clock delays (round 3 kept; 10 delay buffers on 5 registers),,,,-0.032,-0.032,0.082,,0,030-eco-useful-skew.rst
+030,me_core,2302f74,sign-off timing group only,,,,-0.032,-0.032,0.082,,,030-eco-useful-skew.rst
