@@ -105,6 +105,10 @@ tries the clock delays first, on the extraction, when ten endpoints or fewer mis
 
     eco: clock of u_bist/_3661_ delayed through eco_skew_4_early_0: setup -0.032 to 0.056, launch 2.653, hold 0.592, clock 2.736 ns
 
+Its routing and extraction (in the probe's own folder) then read the round as met: no
+electrical miss, no clock pin over 145 ps at the typical corner, setup +0.056 ns, TNS 0
+and hold +0.082 ns (``met 0 0.056 0.082``).
+
 Not run on this run's partition: the rest of sign-off (DRC, LVS, IR, bench, gate-level
 runs and the other groups stand from run 029's partition), the top's flow and sign-off,
 flat timing, and the project's shift, four-state and power-cycle simulations and
