@@ -24,9 +24,9 @@ clocks) but `levels`, which stays open until the partition passes. Run 030
 capture registers and its electrical check one corner at a time. Its timing group of
 sign-off passes every electrical limit (run 029's `B_DOUT[4]` is buffered) and misses
 setup by 0.0320 ns at the slow corner on 1 of 23,520 endpoints, the BIST path
-(`signoff/pending`). The ECO has since been changed to delay that register's clock on the
-extraction (commit 9a5901e), which a probe round showed at +0.056 ns, and has not been
-through sign-off. Flat timing of both levels (`make flat-timing`, run 029) misses only
+(`signoff/pending`). A probe round that delayed that register's clock on the extraction
+read +0.056 ns, but the same step in the flow stopped the next repair with EST-0104
+(run 031, `runs/031-eco-early-clock-delay.rst`), and the committed ECO is run 030's. Flat timing of both levels (`make flat-timing`, run 029) misses only
 the partition's BIST endpoint (-0.041 ns). The project's shift, four-state and
 power-cycle simulations and `make utilization` were last run on run 027's levels. The
 RTL is frozen (see RTL freeze below).
