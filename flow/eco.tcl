@@ -280,6 +280,98 @@ foreach corner {slow fast} {
 read_extraction
 report_state "round $round, before"
 
+# useful skew. a register that misses the setup margin as
+# the capture register gets its clock later through up to three buffers in series on its
+# clock pin, one at a time, while each one raises that slack, its own paths as the launch
+# register keep the margin, hold into it keeps the hold margin at both corners, and its
+# clock stays within 0.3 ns of the mean arrival (sign-off holds port registers to 0.5 ns).
+# run 029's last miss was such a path: u_bist/_3661_ (fail[3]) was clocked 0.19 ns before
+# the mean and 0.31 ns before its launch register, at the end of about 20 wire buffers
+# whose nets stopped every round's repairs with RSZ-0074.
+proc worst_slack_of {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return 1e30
+  }
+  get_property [lindex $paths 0] slack
+}
+# the clock's arrival at the pin at the slow corner, midway between early and late, as the
+# SDC's helper measures the mean
+proc clock_arrival_of {clock_pin} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+  if {![dict exists $arrivals clk slow]} {
+    return ""
+  }
+  sta::time_sta_ui [dict get $arrivals clk slow]
+}
+proc skew_state {endpoint clock_pin cell} {
+  list [worst_slack_of -to $endpoint -path_delay max -corner slow] \
+    [expr {min([worst_slack_of -from $clock_pin -path_delay max -corner slow], [worst_slack_of -from $clock_pin -path_delay max -corner fast])}] \
+    [expr {min([worst_slack_of -to $cell -path_delay min -corner slow], [worst_slack_of -to $cell -path_delay min -corner fast])}] \
+    [clock_arrival_of $clock_pin]
+}
+proc delay_capture_clocks {tag} {
+  global eco_setup_margin hold_margin
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set latest [expr {[mean_clock_arrival clk slow] + 0.3}]
+  # the endpoints first: a path object does not outlive a change to the netlist
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+      -slack_max $eco_setup_margin] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  set count 0
+  set registers 0
+  foreach endpoint $endpoints {
+    set iterm [sta::sta_to_db_pin $endpoint]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set clock_iterm [$inst findITerm CLK]
+    set cell [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    lassign [skew_state $endpoint $clock_pin $cell] slack launch hold arrival
+    set name [$inst getName]
+    set added 0
+    while {$added < 3 && $slack < $eco_setup_margin} {
+      set old_net [$clock_iterm getNet]
+      set buffer [odb::dbInst_create $block $master eco_skew_${tag}_$count]
+      set net [odb::dbNet_create $block eco_skew_net_${tag}_$count]
+      $net setSigType CLOCK
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      [$buffer findITerm A] connect $old_net
+      [$buffer findITerm X] connect $net
+      set location [$inst getLocation]
+      $buffer setLocation [lindex $location 0] [lindex $location 1]
+      $buffer setPlacementStatus PLACED
+      lassign [skew_state $endpoint $clock_pin $cell] new_slack new_launch new_hold new_arrival
+      if {$new_slack < $slack + 0.01 || $new_launch < min($launch, $eco_setup_margin) ||
+          $new_hold < min($hold, $hold_margin) || $new_arrival eq "" || $new_arrival > $latest} {
+        puts [format "eco: no clock delay kept at %s: setup %.3f, launch %.3f, hold %.3f, clock %s ns" \
+          $name $new_slack $new_launch $new_hold $new_arrival]
+        $clock_iterm disconnect
+        $clock_iterm connect $old_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        break
+      }
+      puts [format "eco: clock of %s delayed through %s: setup %.3f to %.3f, launch %.3f, hold %.3f, clock %.3f ns" \
+        $name [$buffer getName] $slack $new_slack $new_launch $new_hold $new_arrival]
+      lassign [list $new_slack $new_launch $new_hold $new_arrival] slack launch hold arrival
+      incr added
+      incr count
+    }
+    if {$added} {
+      incr registers
+    }
+  }
+  puts "eco: $count clock delay buffers on $registers registers"
+}
+
+
 # as at global route, electrical repair sees the nets that test_mode holds constant
 unset_case_analysis [get_ports {scan_en test_mode}]
 
@@ -425,98 +517,18 @@ unset_case_analysis [get_ports scan_en]
 # hold (u_search/u_vector_field/net60700, in run 027's first ECO and in a setup pass
 # ahead of repair_design in run 028's first round, whose extraction then read -0.501 ns
 # against the session's +0.052 ns).
+# a few misses left by the last round: the repairs of runs 029 and 030 read such a path
+# met on the estimate (u_bist/_3661_, +0.053 ns after a pin swap) that the next extraction
+# put under 0 again (-0.032 ns), so the clock delays are tried first on the extraction.
+# they follow the electrical repairs: made ahead of repair_design, they stopped it with
+# EST-0104 (run 031).
+set missing [find_timing_paths -path_delay max -corner slow -group_path_count 11 -endpoint_path_count 1 -slack_max 0]
+if {[llength $missing] && [llength $missing] <= 10} {
+  delay_capture_clocks ${round}_early
+}
 repair_past_partial_routes [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal]
 
-# useful skew where the repairs stop. a register that still misses the setup margin as
-# the capture register gets its clock later through up to three buffers in series on its
-# clock pin, one at a time, while each one raises that slack, its own paths as the launch
-# register keep the margin, hold into it keeps the hold margin at both corners, and its
-# clock stays within 0.3 ns of the mean arrival (sign-off holds port registers to 0.5 ns).
-# run 029's last miss was such a path: u_bist/_3661_ (fail[3]) was clocked 0.19 ns before
-# the mean and 0.31 ns before its launch register, at the end of about 20 wire buffers
-# whose nets stopped every round's repairs with RSZ-0074.
-proc worst_slack_of {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $paths]} {
-    return 1e30
-  }
-  get_property [lindex $paths 0] slack
-}
-# the clock's arrival at the pin at the slow corner, midway between early and late, as the
-# SDC's helper measures the mean
-proc clock_arrival_of {clock_pin} {
-  sta::worst_slack_cmd max
-  set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
-  if {![dict exists $arrivals clk slow]} {
-    return ""
-  }
-  sta::time_sta_ui [dict get $arrivals clk slow]
-}
-proc skew_state {endpoint clock_pin cell} {
-  list [worst_slack_of -to $endpoint -path_delay max -corner slow] \
-    [expr {min([worst_slack_of -from $clock_pin -path_delay max -corner slow], [worst_slack_of -from $clock_pin -path_delay max -corner fast])}] \
-    [expr {min([worst_slack_of -to $cell -path_delay min -corner slow], [worst_slack_of -to $cell -path_delay min -corner fast])}] \
-    [clock_arrival_of $clock_pin]
-}
-proc delay_capture_clocks {round} {
-  global eco_setup_margin hold_margin
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_2]
-  set latest [expr {[mean_clock_arrival clk slow] + 0.3}]
-  # the endpoints first: a path object does not outlive a change to the netlist
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-      -slack_max $eco_setup_margin] {
-    lappend endpoints [get_property $path endpoint]
-  }
-  set count 0
-  set registers 0
-  foreach endpoint $endpoints {
-    set iterm [sta::sta_to_db_pin $endpoint]
-    if {$iterm eq "NULL" || $iterm eq ""} continue
-    set inst [$iterm getInst]
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-    set clock_iterm [$inst findITerm CLK]
-    set cell [get_cells -of_objects $endpoint]
-    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-    lassign [skew_state $endpoint $clock_pin $cell] slack launch hold arrival
-    set name [$inst getName]
-    set added 0
-    while {$added < 3 && $slack < $eco_setup_margin} {
-      set old_net [$clock_iterm getNet]
-      set buffer [odb::dbInst_create $block $master eco_skew_${round}_$count]
-      set net [odb::dbNet_create $block eco_skew_net_${round}_$count]
-      $net setSigType CLOCK
-      $clock_iterm disconnect
-      $clock_iterm connect $net
-      [$buffer findITerm A] connect $old_net
-      [$buffer findITerm X] connect $net
-      set location [$inst getLocation]
-      $buffer setLocation [lindex $location 0] [lindex $location 1]
-      $buffer setPlacementStatus PLACED
-      lassign [skew_state $endpoint $clock_pin $cell] new_slack new_launch new_hold new_arrival
-      if {$new_slack < $slack + 0.01 || $new_launch < min($launch, $eco_setup_margin) ||
-          $new_hold < min($hold, $hold_margin) || $new_arrival eq "" || $new_arrival > $latest} {
-        puts [format "eco: no clock delay kept at %s: setup %.3f, launch %.3f, hold %.3f, clock %s ns" \
-          $name $new_slack $new_launch $new_hold $new_arrival]
-        $clock_iterm disconnect
-        $clock_iterm connect $old_net
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        break
-      }
-      puts [format "eco: clock of %s delayed through %s: setup %.3f to %.3f, launch %.3f, hold %.3f, clock %.3f ns" \
-        $name [$buffer getName] $slack $new_slack $new_launch $new_hold $new_arrival]
-      lassign [list $new_slack $new_launch $new_hold $new_arrival] slack launch hold arrival
-      incr added
-      incr count
-    }
-    if {$added} {
-      incr registers
-    }
-  }
-  puts "eco: $count clock delay buffers on $registers registers"
-}
+# and where the setup repair stops
 delay_capture_clocks $round
 repair_past_partial_routes [list repair_timing -hold -hold_margin $hold_margin -allow_setup_violations]
 
