@@ -39,16 +39,31 @@ first step had added buffers. It stopped the same way::
     [ERROR EST-0104] inconsistent parasitics state
     eco: repair_design stopped: EST-0104
 
-The first step was taken out again, so the committed ECO is commit 2302f74's, which gave
-run 030. A delay made before the repairs needs to be made through the resizer
-(``insert_buffer -load_pins`` on the register's leaf net), which keeps the estimate
-consistent, or after the repairs and judged on the extraction; neither was run.
+The first step was then moved behind the electrical repairs, to just ahead of the setup
+repair. In run 030's first round the delays made after the setup repair were followed by
+the hold repair and a second ``repair_design`` without error, which points at a delay made ahead of the
+session's first repair (not proven further). A second probe repeated round 2 with the
+step so placed and ran it to the end, routing and extraction included::
 
-==================  ===========  ==================
-figure              run 030      run 031
-==================  ===========  ==================
-ECO rounds          3 of 4       stopped in round 2
-setup after round   -0.032 ns    -0.032 ns (round 1)
-==================  ===========  ==================
+    eco: 1 slew and capacitance buffers, 0 sized up
+    eco: clock of u_bist/_3661_ delayed through eco_skew_2_early_0: setup -0.032 to 0.056, launch 2.709, hold 0.592, clock 2.736 ns
+    eco: 16 cells new, changed or moved, 44 nets to route again
+    met 0 0.056 0.082
 
-The stage's failure left the build's ``6_eco.odb`` and ``6_final`` at run 030's databases.
+Its extraction finds no electrical miss, no clock pin over 145 ps at the typical corner,
+setup +0.056 ns with TNS 0, and hold +0.082 ns. This is the committed ECO (commit
+e070eb2). Its rounds 0 and 1 are run 030's, since the step does not run with more
+than ten endpoints missing, so ``make`` is expected to end the stage after round 2 with
+this probe's figures. The stage itself, the views and sign-off have not been run with it.
+
+====================  ===========  ======================  =====================
+figure                run 030      run 031                 second probe, round 2
+====================  ===========  ======================  =====================
+ECO rounds            3 of 4       stopped in round 2      round 2 met
+setup (slow)          -0.032 ns    -0.032 ns (round 1)     +0.056 ns
+hold                  +0.082 ns    +0.082 ns               +0.082 ns
+electrical misses     0            1 (round 1)             0
+====================  ===========  ======================  =====================
+
+The stage's failure left the build's ``6_eco.odb`` and ``6_final`` at run 030's databases,
+which the figures of the README still describe.

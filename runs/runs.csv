@@ -95,3 +95,4 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 030,me_core,2302f74,ECO rounds 1 to 4 with clock delays (round 3 kept; 10 delay buffers on 5 registers),,,,-0.032,-0.032,0.082,,0,030-eco-useful-skew.rst
 030,me_core,2302f74,sign-off timing group only,,,,-0.032,-0.032,0.082,,,030-eco-useful-skew.rst
 031,me_core,9a5901e,ECO stopped in round 2 (EST-0104 in repair_design after a clock delay),,,,-0.032,-0.032,0.082,,,031-eco-early-clock-delay.rst
+031,me_core,e070eb2,probe of ECO round 2 on round 1's database with the delay after the electrical repairs (routed and extracted),,,,0.056,0.000,0.082,,0,031-eco-early-clock-delay.rst

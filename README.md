@@ -24,9 +24,10 @@ clocks) but `levels`, which stays open until the partition passes. Run 030
 capture registers and its electrical check one corner at a time. Its timing group of
 sign-off passes every electrical limit (run 029's `B_DOUT[4]` is buffered) and misses
 setup by 0.0320 ns at the slow corner on 1 of 23,520 endpoints, the BIST path
-(`signoff/pending`). A probe round that delayed that register's clock on the extraction
-read +0.056 ns, but the same step in the flow stopped the next repair with EST-0104
-(run 031, `runs/031-eco-early-clock-delay.rst`), and the committed ECO is run 030's. Flat timing of both levels (`make flat-timing`, run 029) misses only
+(`signoff/pending`). The ECO now delays that register's clock on the extraction
+before the setup repair (run 031, `runs/031-eco-early-clock-delay.rst`). A probe of the
+round that the flow will run read it met (+0.056 ns, hold +0.082 ns, no electrical miss),
+but the flow, the views and sign-off have not been run with it. Flat timing of both levels (`make flat-timing`, run 029) misses only
 the partition's BIST endpoint (-0.041 ns). The project's shift, four-state and
 power-cycle simulations and `make utilization` were last run on run 027's levels. The
 RTL is frozen (see RTL freeze below).
