@@ -112,5 +112,4 @@ and hold +0.082 ns (``met 0 0.056 0.082``).
 Not run on this run's partition: the rest of sign-off (DRC, LVS, IR, bench, gate-level
 runs and the other groups stand from run 029's partition), the top's flow and sign-off,
 flat timing, and the project's shift, four-state and power-cycle simulations and
-``make utilization``. The build went on to the ECO of commit 9a5901e, which replaced this
-run's databases.
+``make utilization``. The ECO of commit 9a5901e that followed is run 031.
