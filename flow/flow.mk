@@ -57,15 +57,15 @@ $(call flow_stamp,$(1),3_pdn,power grid,$(FLOW_BUILD)/$(1)/2_floorplan.odb flow/
 $(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/3_pdn.inputs
 	$(call flow_run,$(1),3_pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
 
-$(call flow_stamp,$(1),4_1_global,placement|constraints|floorplan|pins,$(FLOW_BUILD)/$(1)/3_pdn.odb flow/global_place.tcl flow/checks.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(call flow_stamp,$(1),4_1_global,placement|constraints|floorplan|pins,$(FLOW_BUILD)/$(1)/3_pdn.odb flow/global_place.tcl flow/checks.tcl $(flow_common) $$(flow_$(1)_sdc) $$(flow_$(1)_views))
 $(FLOW_BUILD)/$(1)/4_1_global.odb: $(FLOW_BUILD)/$(1)/4_1_global.inputs
 	$(call flow_run,$(1),4_1_global,$(FLOW_OPENROAD) flow/global_place.tcl)
 
-$(call flow_stamp,$(1),4_2_resize,placement|constraints,$(FLOW_BUILD)/$(1)/4_1_global.odb flow/resize.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(call flow_stamp,$(1),4_2_resize,placement|constraints,$(FLOW_BUILD)/$(1)/4_1_global.odb flow/resize.tcl $(flow_common) $$(flow_$(1)_sdc) $$(flow_$(1)_views))
 $(FLOW_BUILD)/$(1)/4_2_resize.odb: $(FLOW_BUILD)/$(1)/4_2_resize.inputs
 	$(call flow_run,$(1),4_2_resize,$(FLOW_OPENROAD) flow/resize.tcl)
 
-$(call flow_stamp,$(1),4_place,placement|constraints,$(FLOW_BUILD)/$(1)/4_2_resize.odb flow/detail_place.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(call flow_stamp,$(1),4_place,placement|constraints,$(FLOW_BUILD)/$(1)/4_2_resize.odb flow/detail_place.tcl $(flow_common) $$(flow_$(1)_sdc) $$(flow_$(1)_views))
 $(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.inputs
 	$(call flow_run,$(1),4_place,$(FLOW_OPENROAD) flow/detail_place.tcl)
 
@@ -89,11 +89,11 @@ endef
 
 # clock tree, routing and the final views of a level, from its stitched database
 define flow_route
-$(call flow_stamp,$(1),5_cts,clock tree|placement|constraints,$(FLOW_BUILD)/$(1)/4_scan.odb flow/cts.tcl $(wildcard flow/$(1)_cts.tcl) flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(call flow_stamp,$(1),5_cts,clock tree|placement|constraints,$(FLOW_BUILD)/$(1)/4_scan.odb flow/cts.tcl $(wildcard flow/$(1)_cts.tcl) flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc) $$(flow_$(1)_views))
 $(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.inputs
 	$(call flow_run,$(1),5_cts,$(FLOW_OPENROAD) flow/cts.tcl)
 
-$(call flow_stamp,$(1),5_route,routing|clock tree|placement|constraints,$(FLOW_BUILD)/$(1)/5_cts.odb flow/global_route.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(call flow_stamp,$(1),5_route,routing|clock tree|placement|constraints,$(FLOW_BUILD)/$(1)/5_cts.odb flow/global_route.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc) $$(flow_$(1)_views))
 $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/5_route.inputs
 	$(call flow_run,$(1),5_route,$(FLOW_OPENROAD) flow/global_route.tcl)
 
@@ -103,7 +103,7 @@ $(FLOW_BUILD)/$(1)/6_route.odb: $(FLOW_BUILD)/$(1)/6_route.inputs
 
 # repairs on the extracted routed database in rounds, each with the nets that it touched
 # routed again, until an extraction meets the limits (flow/eco.sh)
-$(call flow_stamp,$(1),6_eco,routing|clock tree|constraints,$(FLOW_BUILD)/$(1)/6_route.odb flow/eco.sh flow/eco.tcl flow/guides.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc))
+$(call flow_stamp,$(1),6_eco,routing|clock tree|constraints,$(FLOW_BUILD)/$(1)/6_route.odb flow/eco.sh flow/eco.tcl flow/guides.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc) $$(flow_$(1)_views))
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.inputs
 	$(call flow_run,$(1),6_eco,sh flow/eco.sh $(FLOW_OPENROAD))
 
@@ -130,8 +130,14 @@ endef
 flow_views_of = $(FLOW_BUILD)/$(1)/$(1).lef $(foreach corner,slow fast typ,$(FLOW_BUILD)/$(1)/$(1)_$(corner).lib)
 flow_core_views := $(call flow_views_of,me_core)
 
+# the top times against the partition's views and balances its tree to their mean
+# arrivals, so every stage of the top that times reads them
+flow_core_means := $(foreach corner,slow fast typ,$(FLOW_BUILD)/me_core/me_core_$(corner).mean)
+flow_unadilla_me_views := $(flow_core_views) $(flow_core_means)
+$(flow_core_means): $(FLOW_BUILD)/me_core/me_core_%.mean: $(FLOW_BUILD)/me_core/me_core_%.lib ;
+
 define flow_views
-$(call flow_stamp,$(1),7_abstract,constraints,$(FLOW_BUILD)/$(1)/6_final.odb flow/abstract.tcl flow/load_late.tcl $(flow_common) constraints/$(1).func.sdc)
+$(call flow_stamp,$(1),7_abstract,constraints,$(FLOW_BUILD)/$(1)/6_final.odb flow/abstract.tcl flow/load_late.tcl $(flow_common) constraints/$(1).func.sdc $$(flow_$(1)_views))
 $(FLOW_BUILD)/$(1)/$(1)_fast.lib: $(FLOW_BUILD)/$(1)/7_abstract.inputs
 	$(call flow_run,$(1),7_abstract_fast,FLOW_CORNER=fast $(FLOW_OPENROAD) flow/abstract.tcl)
 $(FLOW_BUILD)/$(1)/$(1)_typ.lib: $(FLOW_BUILD)/$(1)/7_abstract.inputs
