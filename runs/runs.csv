@@ -96,3 +96,8 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 030,me_core,2302f74,sign-off timing group only,,,,-0.032,-0.032,0.082,,,030-eco-useful-skew.rst
 031,me_core,9a5901e,ECO stopped in round 2 (EST-0104 in repair_design after a clock delay),,,,-0.032,-0.032,0.082,,,031-eco-early-clock-delay.rst
 031,me_core,e070eb2,probe of ECO round 2 on round 1's database with the delay after the electrical repairs (routed and extracted),,,,0.056,0.000,0.082,,0,031-eco-early-clock-delay.rst
+032,me_core,e070eb2,ECO rounds 1 and 2 (round 2 met: 1 capacitance buffer and 1 clock delay buffer; 44 nets routed again),,,,0.056,0.000,0.082,,0,032-eco-met-and-signoff.rst
+032,me_core,e070eb2,sign-off (SIGNOFF PASS),70772,1536480,,0.056,0.000,0.082,,0,032-eco-met-and-signoff.rst
+032,unadilla_me,495937b,routed and extracted (no ECO repairs),,,,0.474,0.000,0.043,0,0,032-eco-met-and-signoff.rst
+032,both,495937b,flat timing of both routed levels,,,52.5,0.064,0.000,0.025,,,032-eco-met-and-signoff.rst
+032,unadilla_me,495937b,sign-off (SIGNOFF PASS),2195,76286,52.5,0.545,0.000,0.043,,0,032-eco-met-and-signoff.rst
