@@ -35,23 +35,29 @@ typical and fast corners and keeps those parasitics under
 Clock insertion
 ---------------
 
-``me_core``'s clock tree gives its registers these arrivals from its ``clk`` pin
-(run 024, routed and extracted, written into the clock pin's clock tree path arcs
-of its timing views; the mean is printed by the view's session and written beside
-each view as ``me_core_<corner>.mean``):
+``me_core``'s clock tree gives its registers the mean arrivals below from its ``clk``
+pin. The view's figure is measured in the session that writes each timing view from the
+routed and extracted partition, is written into the clock pin's clock tree path arcs of
+that view, and is written beside it as ``me_core_<corner>.mean``. Flat timing of both
+levels (``make flat-timing``) measures it again behind the top's tree, where the clock
+enters the partition between its earliest and latest pin arrival. All figures are from
+run 032.
 
-========  =========  =========  ==========
-corner    earliest   latest     mean
-========  =========  =========  ==========
-slow      2.191 ns   4.211 ns   2.540 ns
-typ       1.449 ns   2.852 ns   1.681 ns
-fast      1.030 ns   2.059 ns   1.202 ns
-========  =========  =========  ==========
+========  ==============  ======================  ==================================
+corner    mean (view)     mean (flat timing)      spread of arrivals (flat timing)
+========  ==============  ======================  ==================================
+slow      2.386 ns        2.430 to 2.494 ns       0.674 ns
+typ       1.551 ns        1.574 to 1.631 ns       0.485 ns
+fast      1.087 ns        1.096 to 1.146 ns       0.381 ns
+========  ==============  ======================  ==================================
 
-The latest arrivals belong to the gated clocks of ``u_intake/u_tile_encoder``, which
-the partition's sign-off lists as a miss. The top's interface registers are meant to
-be balanced to the mean. In run 024 they arrive 0.82 ns after it at the slow corner in
-flat timing (5.430 against 4.614 ns), so the chip must not rely on that balance yet.
+In the view's skew report the latest arrival is at a register of
+``u_intake/u_ref_encoder``. The top's
+interface registers are balanced to the mean of the slow view. In flat timing at the
+slow corner the top's registers arrive at a mean of 3.488 ns from the ``clk`` port and
+the partition's at 3.414 ns, and the top's registers that capture from the partition
+are clocked 0.040 ns after the partition's registers that launch to them.
+
 The partition's SRAMs are clocked ahead of its registers by design, since their read
 paths bind.
 

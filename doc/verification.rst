@@ -128,16 +128,16 @@ the ``else`` branch.
 A four-state run takes under a second on the RTL and about 6 s on the
 netlists, after a build of a few seconds.
 
-On the routed netlists (run 023) the power cycle fails its latency checks: every
-vector comes 699 cycles after its tile and every ``stat_frame_done`` 299 cycles
-after the last tile word, one cycle early, while the vectors' values, the unknown
-state while VDD_ME is off and the clamps all pass. The same netlists pass the
-sign-off command's gate-level runs, whose bench checks the same latencies. The
-likely cause is a race in Icarus between the kit's zero-delay clock-gate latch and
-the flops that drive its enable through fewer clock buffers; it is not yet
-confirmed, and the run stands as a listed miss. A full power cycle takes about 20 s on
-the RTL and about 250 s on the netlists, where Icarus evaluates the partition's
-70,000 cells at some 20 cycles a second while the search runs.
+On the routed netlists of run 023 the power cycle failed its latency checks: every
+vector came 699 cycles after its tile and every ``stat_frame_done`` 299 cycles after
+the last tile word, one cycle early, while the same netlists passed the sign-off
+command's gate-level runs. The kit's flops have no clock-to-output delay, so in zero
+delay the top's flops, about thirty clock buffers after the partition's, captured the
+partition's new values in the same edge. The netlist runs therefore give every flop
+output 100 ps, and from run 024 on the power cycle passes on the routed netlists
+(run 032 last). The power-cycle run takes about 20 s on the RTL and 446 s on the
+netlists (run 032), where Icarus evaluates the partition's 70,000 cells at some 20
+cycles a second while the search runs.
 
 Kit models
 ----------
