@@ -166,11 +166,11 @@ $(flow_placed_dir)/me_core.lef: $(flow_placed_dir)/me_core_slow.lib
 me_core-abstract-placed: $(flow_placed_views)
 
 $(eval $(call flow_level,me_core,,,))
-$(eval $(call flow_level,unadilla_me,$(FLOW_BUILD)/me_core/me_core.lef,$(flow_core_views),--partition $(FLOW_BUILD)/me_core/4_scan.odb))
+$(eval $(call flow_level,unadilla_me,$(FLOW_BUILD)/me_core/me_core.lef,$(flow_core_views),--partition $(FLOW_BUILD)/me_core/6_final.odb))
 $(eval $(call flow_views,me_core))
 $(eval $(call flow_views,unadilla_me))
 $(FLOW_BUILD)/unadilla_me/2_floorplan.inputs: $(flow_core_views)
-$(FLOW_BUILD)/unadilla_me/floorplan.check: $(FLOW_BUILD)/me_core/4_scan.odb
+$(FLOW_BUILD)/unadilla_me/floorplan.check: $(FLOW_BUILD)/me_core/6_final.odb
 
 .PHONY: flow flow-check flow-ci flow-clean flow_always
 flow: me_core-final me_core-abstract unadilla_me-final unadilla_me-abstract

@@ -345,7 +345,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="placed ODB or DEF of the level")
     parser.add_argument("--level", required=True)
-    parser.add_argument("--partition", help="placed ODB of me_core, for the top's utilization")
+    parser.add_argument("--partition", help="routed ODB of me_core, whose views the top places, for the top's utilization")
     parser.add_argument("--before-scan", action="store_true", help="chains are not stitched yet: report, don't judge")
     parser.add_argument("--global-placement", action="store_true", help="cells are not legalized yet: judge keep-outs on the rows")
     arguments = parser.parse_args()
