@@ -100,6 +100,12 @@ script                                   result
 ``make power-cycle SIM_DESIGN=netlist``  PASS, two power cycles, 446 s
 =======================================  ===============================================================================================================
 
+The floorplan check of the placed top (``make unadilla_me-check``, not in CI) had failed
+utilization since run 025 (49.3% against 53 +/- 1%), because it counted the partition's
+placement, before its tree and repairs, while the top places the routed partition's
+views. Commit 3bbb017 counts the routed partition instead; the check then reads 52.3%
+and passes, as does ``make flow-check``.
+
 In flat timing the top's registers are clocked 0.040 ns after the partition's launch
 registers that feed them at the slow corner (mean arrivals), and the partition's capture
 registers 0.063 ns before the top's launch registers.
