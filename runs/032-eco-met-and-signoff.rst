@@ -121,3 +121,26 @@ top setup                 +0.555 ns (run 029)  +0.545 ns
 top hold                  +0.025 ns (run 029)  +0.043 ns
 sign-off                  not run in full      SIGNOFF PASS at both levels
 ========================  ===================  ===========================
+
+A stricter antenna probe
+------------------------
+
+The sign-off's antenna and DRC checks pass. The kit's antenna deck, however, counts a net
+as protected when a diode joins it through any metal, including one above the layer
+being judged. A probe ran a copy of that deck without this allowance (the copy is made
+by command from the kit's deck and is not kept here) on the top's GDS, with the
+partition inside. It took 62 minutes and 4.6 GB, and it lists 23 markers on two nets.
+The markers sit on the gate shapes inside two SRAMs:
+
+==================================  ======================  ==========================
+SRAM (top coordinates)              cumulative ratio        rule
+==================================  ======================  ==========================
+``u_ref_full1`` (1253.5, 170.5)     236.0 (Metal1 to 4)     Ant.b, at most 200
+``u_mv0`` (2791.5, 780.5)           200.5 (Metal1 to 3)     Ant.b, at most 200
+==================================  ======================  ==========================
+
+The net into ``u_ref_full1`` is over 220, which is the most that is accepted for this
+stricter count. It has not been traced to its pin, nor repaired. A diode beside the
+SRAM pin in the partition's ECO, with the ECO and sign-off run again, is the expected
+fix. Both nets lie inside the partition, none on the boundary between the levels.
+

@@ -20,7 +20,11 @@ partition's ECO ended met on its extraction, and `signoff run` gave SIGNOFF PASS
 `me_core` (setup +0.0556 ns at the slow corner, hold +0.0817 ns at the fast corner, DRC
 and LVS clean). `unadilla_me` then gave SIGNOFF PASS too, its `levels` check included (setup +0.545 ns, hold +0.043 ns). Flat timing of both levels (`make flat-timing`) passes in
 every mode and corner (setup +0.064 ns, hold +0.025 ns), and the shift, four-state and
-power-cycle simulations and `make utilization` pass on run 032's routed levels. The RTL
+power-cycle simulations and `make utilization` pass on run 032's routed levels. A probe
+with a stricter copy of the kit's antenna deck, one that ignores a diode joined only
+through a higher metal, finds one net into the SRAM `u_ref_full1` at a cumulative ratio
+of 236 against 200 (run 032). The sign-off's own antenna and DRC checks pass, and
+that net has not been repaired. The RTL
 is frozen (see RTL freeze below).
 
 ## Targets and measured results
