@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# the partition fills the top's core below the always-on strip
+[[goal]]
+figure = "die_area_um2"
+max = 5857000

@@ -73,3 +73,9 @@ max = 720
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: 53% utilization over both levels (cells and SRAMs),
+# near 2:1 with the long side east-west
+[[goal]]
+figure = "die_area_um2"
+max = 6364000
