@@ -14,6 +14,7 @@ include tests/sim/sim.mk
 include tests/scan/scan.mk
 include scripts/flat_timing.mk
 include scripts/power_sources.mk
+include scripts/antenna.mk
 
 # reference model and cycle model
 model:
@@ -71,6 +72,7 @@ signoff-top: signoff-core unadilla_me-final unadilla_me-abstract
 
 signoff-own: signoff-top
 	$(MAKE) flat-timing flat-timing-negative utilization flow-check-negative scan-shift scan-shift-negative
+	$(MAKE) antenna-strict antenna-strict-negative
 	$(MAKE) four-state four-state-negative power-cycle SIM_DESIGN=netlist
 
 # utilization over both routed levels, with the rest of the floorplan and scan targets
