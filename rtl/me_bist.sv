@@ -165,12 +165,18 @@ module me_bist (
     assign b_wdata[i] = op_word;
   end
 
-  // read check: data returns two cycles after its address
-  logic [1:0][12:0] check_a;
-  logic [1:0][8:0]  check_b;
-  logic [1:0][31:0] check_word;
-  logic [12:0]      mismatch_a;
-  logic [8:0]       mismatch_b;
+  // read check: data returns two cycles after its address. each macro compares
+  // against its own copy of the expected word, loaded as its read returns, so that
+  // the word crosses the partition one cycle ahead of the compare. a single copy
+  // fed all 22 compares over more than 20 buffers and set the partition's worst
+  // path (run 033).
+  logic [1:0][12:0]  check_a;
+  logic [1:0][8:0]   check_b;
+  logic [31:0]       check_word;
+  logic [12:0]       load_word;
+  logic [12:0][31:0] macro_word;
+  logic [12:0]       mismatch_a;
+  logic [8:0]        mismatch_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,25 +184,36 @@ module me_bist (
       check_b    <= '0;
       check_word <= '0;
     end else begin
-      check_a[0]    <= {13{op_read && !op_b}} & port_a_en;
-      check_b[0]    <= {9{op_read && op_b}} & port_b_en;
-      check_word[0] <= op_expected;
-      check_a[1]    <= check_a[0];
-      check_b[1]    <= check_b[0];
-      check_word[1] <= check_word[0];
+      check_a[0] <= {13{op_read && !op_b}} & port_a_en;
+      check_b[0] <= {9{op_read && op_b}} & port_b_en;
+      check_word <= op_expected;
+      check_a[1] <= check_a[0];
+      check_b[1] <= check_b[0];
+    end
+  end
+
+  assign load_word = check_a[0] | {4'd0, check_b[0]};
+
+  for (genvar i = 0; i < 13; i++) begin : g_macro_word
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        macro_word[i] <= '0;
+      end else if (load_word[i]) begin
+        macro_word[i] <= check_word;
+      end
     end
   end
 
   for (genvar i = 0; i < 13; i++) begin : g_check_a
     if (i < 9) begin : g_narrow
-      assign mismatch_a[i] = check_a[1][i] && a_rdata[i][31:0] != check_word[1];
+      assign mismatch_a[i] = check_a[1][i] && a_rdata[i][31:0] != macro_word[i];
     end else begin : g_wide
-      assign mismatch_a[i] = check_a[1][i] && a_rdata[i] != {check_word[1], check_word[1]};
+      assign mismatch_a[i] = check_a[1][i] && a_rdata[i] != {macro_word[i], macro_word[i]};
     end
   end
 
   for (genvar i = 0; i < 9; i++) begin : g_check_b
-    assign mismatch_b[i] = check_b[1][i] && b_rdata[i] != check_word[1];
+    assign mismatch_b[i] = check_b[1][i] && b_rdata[i] != macro_word[i];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
