@@ -4,7 +4,9 @@ Integration notes
 Unadilla-ME is delivered as one hard block, ``unadilla_me``, that contains the
 hardened partition ``me_core``. The chip sees only the top's pins and supply
 straps. This note gives what the chip team needs beyond the interface
-specification (``doc/interface.rst``).
+specification (Unadilla-ME interface). Its layout and timing figures come from
+run 032, the last run that built and signed off both levels, and each is given
+once, beside the name of its run.
 
 Views
 -----
@@ -31,6 +33,77 @@ power intent           ``constraints/unadilla_me.upf``                 domains, 
 timing views alone). The sign-off command extracts each level again for its slow,
 typical and fast corners and keeps those parasitics under
 ``build/signoff/<level>/parasitics/``.
+
+Pins
+----
+
+The block is 3559.20 by 1787.94 um, with its origin at the south-west corner.
+Every signal pin is a rectangle 0.20 um wide that reaches 0.72 um into the
+block from its edge. The streams sit on the west and east edges beside the
+always-on strip (y 1689.66 to 1780.38 um), and all other signal pins on the
+north edge. No pin sits on the south edge. The positions below are pin centres
+along the edge in um, y on the west and east edges and x on the north edge, as
+the abstract of run 032 places them. The bits of a bus are not in order along
+the edge, so a bus is given by the span of its bits, and the abstract gives
+each bit's own position.
+
+West edge:
+
+=====================  ===  ======  ====  ====================  =================
+port                   dir  layer   pins  y (um)                interface
+=====================  ===  ======  ====  ====================  =================
+``ref_valid``          in   Metal3  1     1752.24               reference stream
+``ref_ready``          out  Metal3  1     1750.56               reference stream
+``ref_sof``            in   Metal3  1     1727.04               reference stream
+``ref_data[31:0]``     in   Metal3  32    1691.76 to 1746.36    reference stream
+``tile_valid``         in   Metal3  1     1747.20               tile stream
+``tile_ready``         out  Metal3  1     1758.12               tile stream
+``tile_sof``           in   Metal3  1     1717.80               tile stream
+``tile_data[31:0]``    in   Metal3  32    1692.60 to 1745.52    tile stream
+=====================  ===  ======  ====  ====================  =================
+
+East edge:
+
+=====================  ===  ======  ====  ====================  =================
+port                   dir  layer   pins  y (um)                interface
+=====================  ===  ======  ====  ====================  =================
+``mv_valid``           out  Metal3  1     1757.28               vector stream
+``mv_ready``           in   Metal3  1     1760.64               vector stream
+``mv_data[31:0]``      out  Metal3  32    1698.48 to 1754.76    vector stream
+``stat_frame_done``    out  Metal3  1     1722.84               frame status
+``stat_flash``         out  Metal3  1     1717.80               frame status
+``stat_ref_hold``      out  Metal3  1     1699.32               frame status
+``stat_active``        out  Metal3  1     1765.68               frame status
+=====================  ===  ======  ====  ====================  =================
+
+North edge:
+
+=====================  ===  ======  ====  ====================  =================
+port                   dir  layer   pins  x (um)                interface
+=====================  ===  ======  ====  ====================  =================
+``clk``                in   Metal4  1     2386.56               clocks and resets
+``rst_n``              in   Metal4  1     2255.04               clocks and resets
+``pclk``               in   Metal4  1     2194.56               clocks and resets
+``presetn``            in   Metal4  1     2232.00               clocks and resets
+``paddr[11:0]``        in   Metal4  12    1695.36 to 1811.52    APB
+``psel``               in   Metal4  1     1675.20               APB
+``penable``            in   Metal4  1     1648.32               APB
+``pwrite``             in   Metal4  1     1728.00               APB
+``pwdata[31:0]``       in   Metal4  32    1909.44 to 3538.56    APB
+``prdata[31:0]``       out  Metal4  32    151.68 to 2034.24     APB
+``pready``             out  Metal4  1     1715.52               APB
+``pslverr``            out  Metal4  1     1747.20               APB
+``irq``                out  Metal4  1     1828.80               APB
+``vdd_me_req``         out  Metal4  1     1778.88               power handshake
+``vdd_me_good``        in   Metal4  1     1551.36               power handshake
+``test_mode``          in   Metal4  1     2193.60               test
+``scan_en``            in   Metal4  1     2578.56               test
+``scan_in[9:0]``       in   Metal4  10    1414.08 to 2231.04    test
+``scan_out[9:0]``      out  Metal4  10    1496.64 to 2242.56    test
+=====================  ===  ======  ====  ====================  =================
+
+The supply pins are the TopMetal1 straps of Supplies. The abstract obstructs
+Metal1 to Metal5 over the whole block.
 
 Clock insertion
 ---------------
