@@ -105,8 +105,95 @@ port                   dir  layer   pins  x (um)                interface
 The supply pins are the TopMetal1 straps of Supplies. The abstract obstructs
 Metal1 to Metal5 over the whole block.
 
+Port timing
+-----------
+
+The constraints of mode ``func`` time ``clk`` at 8.333 ns and ``pclk`` at
+20.0 ns, with 0.25 ns of setup and 0.05 ns of hold uncertainty and 5% on-chip
+variation. Every input is driven by ``sg13g2_buf_4`` (pin ``X``) and every
+output loaded with 0.020 pF. Each synchronous port is budgeted against its
+clock as it reaches the block's register nearest the mean arrival of that
+clock (Clock insertion), so the block's insertion delay is no part of the
+budget, and the chip's registers that launch to the block or capture from it
+are to be clocked at that arrival. An input delay is the time that the chip
+takes after that clock edge, and an output delay the time that it needs before
+the next one. The minimum delay of every port is 0.0 ns, so an input may
+change at the edge and an output carries no hold requirement for the chip.
+
+======  ======  ========  ==============================================================
+clock   delay   maximum   ports
+======  ======  ========  ==============================================================
+clk     input   3.3 ns    ``ref_valid``, ``ref_data``, ``ref_sof``, ``tile_valid``, ``tile_data``,
+                          ``tile_sof``, ``mv_ready``
+clk     output  3.8 ns    ``ref_ready``, ``tile_ready``, ``mv_valid``, ``mv_data``, ``stat_*``
+clk     output  4.167 ns  ``vdd_me_req``, ``scan_out[8:0]``
+clk     input   4.167 ns  ``scan_in[8:0]``
+pclk    input   9.0 ns    ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+pclk    output  9.0 ns    ``prdata``, ``pready``, ``pslverr``
+pclk    output  10.0 ns   ``irq``, ``scan_out[9]``
+pclk    input   10.0 ns   ``scan_in[9]``
+======  ======  ========  ==============================================================
+
+The APB thus leaves the chip 9.0 ns of the 20 ns ``pclk`` period to bring the
+request to the pins and 9.0 ns to take the response from them. The block
+registers the APB inputs at the pins, so every transfer takes one wait state
+(Unadilla-ME interface, Registers). Ports that the specification does not
+budget get half the period.
+
+``rst_n``, ``presetn`` and ``vdd_me_good`` are asynchronous. Each enters a
+synchronizer on its sampling clock, and its path from the pin is bound to one
+period of that clock, so that an assertion reaches every register within a
+cycle. No hold check applies to them.
+
+=================  ==========  ==================
+port               sampled on  bound from the pin
+=================  ==========  ==================
+``rst_n``          ``clk``     8.333 ns
+``vdd_me_good``    ``clk``     8.333 ns
+``presetn``        ``pclk``    20.0 ns
+=================  ==========  ==================
+
+In mode ``shift`` both clocks run at 40 ns (25 MHz), every synchronous port
+gets 12.0 ns (30% of the period) against the clock of its chain, with a
+minimum of 0.0 ns, and the asynchronous inputs are bound to 40 ns. The driving
+cell and load are those of mode ``func``.
+
+The top's sign-off met every port path of run 032 in both modes and at every
+corner. Its worst output paths had +0.545 ns of setup (``scan_out[1]``, slow
+corner) and +0.124 ns of hold (``mv_data[26]``, fast corner), and no path
+from an input had less than +1.567 ns of setup.
+
 Clock insertion
 ---------------
+
+The chip balances its clock tree to the arrival of the block's registers.
+Flat timing of both levels (``make flat-timing``) measures it from the block's
+clock pins. Each figure is the mean arrival, with the earliest and the latest
+register in brackets, over the top's 434 registers on ``clk`` and 216 on
+``pclk`` and the partition's 10,536 registers (run 032).
+
+======  ========================  ========================  ========================
+corner  ``clk``, top              ``clk``, ``me_core``      ``pclk``, top
+======  ========================  ========================  ========================
+slow    3.488 (3.351 to 3.593)    3.414 (3.206 to 3.879)    0.832 (0.802 to 0.903)
+typ     2.224 (2.135 to 2.298)    2.215 (2.079 to 2.564)    0.529 (0.508 to 0.573)
+fast    1.547 (1.474 to 1.605)    1.535 (1.435 to 1.816)    0.355 (0.342 to 0.378)
+======  ========================  ========================  ========================
+
+All figures are in ns. The port budgets of Port timing count from the top's
+register nearest the mean arrival that the top's sign-off measures, which
+times the partition through its views (run 032):
+
+======  ========  =========
+corner  ``clk``   ``pclk``
+======  ========  =========
+slow    3.551 ns  0.835 ns
+typ     2.259 ns  0.531 ns
+fast    1.565 ns  0.356 ns
+======  ========  =========
+
+At the slow corner every port register lies within 0.120 ns of that mean on
+``clk`` and within 0.026 ns on ``pclk`` (run 032).
 
 ``me_core``'s clock tree gives its registers the mean arrivals below from its ``clk``
 pin. The view's figure is measured in the session that writes each timing view from the
@@ -127,8 +214,7 @@ fast      1.087 ns        1.096 to 1.146 ns       0.381 ns
 In the view's skew report the latest arrival is at a register of
 ``u_intake/u_ref_encoder``. The top's
 interface registers are balanced to the mean of the slow view. In flat timing at the
-slow corner the top's registers arrive at a mean of 3.488 ns from the ``clk`` port and
-the partition's at 3.414 ns, and the top's registers that capture from the partition
+slow corner the top's registers that capture from the partition
 are clocked 0.040 ns after the partition's registers that launch to them.
 
 The partition's SRAMs are clocked ahead of its registers by design, since their read
