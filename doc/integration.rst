@@ -225,11 +225,72 @@ Supplies
 
 The block has three supply nets: VDD (always on), VDD_ME (switched by an
 external load switch) and VSS, one net in metal across both levels. All three
-are brought out as vertical TopMetal1 straps. TopMetal2 is left to the chip,
-whose horizontal straps tap the block's TopMetal1 straps where the nets match:
-six VDD_ME and six VSS straps over ``me_core`` and four VDD straps over the
-always-on strip along the north edge. These crossings are the feed points for
-the block's IR-drop analysis, so the chip's straps must land on them.
+are brought out as vertical TopMetal1 straps, 3.0 um wide at a pitch of
+50.4 um, which are the block's supply pins. VDD_ME and VDD straps stand at the
+same x positions, VDD_ME over ``me_core`` and VDD over the always-on strip. In
+run 032's abstract they are:
+
+=======  ======  =======================  ======================
+net      straps  x of centres (um)        y extent (um)
+=======  ======  =======================  ======================
+VDD_ME   69      72.6 to 3499.8           7.56 to 1685.88
+VDD      69      72.6 to 3499.8           1689.03 to 1787.94
+VSS      70      47.4 to 3525.0           7.56 to 1787.94
+=======  ======  =======================  ======================
+
+The VSS strap at x 3525.0 belongs to the top alone and starts at y 0.00 um.
+
+TopMetal2 is left to the chip, whose horizontal straps tap the block's
+TopMetal1 straps where the nets match: six VDD_ME and six VSS straps over
+``me_core`` and four VDD straps over the always-on strip along the north edge.
+The crossings are the feed points of the block's IR-drop analysis, so the
+chip's straps must be centred on the y positions below. The twelve straps over
+``me_core`` stand at the centres of twelve equal bands of 139.86 um across its
+height (the span of the VDD_ME straps), VDD_ME in the southmost band and then
+alternating with VSS. The four VDD straps stand at the centres of four equal
+bands of 22.68 um across the strip (y 1689.66 to 1780.38 um). Positions are
+rounded to 5 nm. A strap crosses every TopMetal1 strap of its net.
+
+=====  ======  =========  =========  ===============================
+strap  net     y (um)     crossings  x of crossings (um)
+=====  ======  =========  =========  ===============================
+1      VDD_ME  77.49      69         72.6 + 50.4 k, k = 0 to 68
+2      VSS     217.35     70         47.4 + 50.4 k, k = 0 to 69
+3      VDD_ME  357.21     69         72.6 + 50.4 k, k = 0 to 68
+4      VSS     497.07     70         47.4 + 50.4 k, k = 0 to 69
+5      VDD_ME  636.93     69         72.6 + 50.4 k, k = 0 to 68
+6      VSS     776.79     70         47.4 + 50.4 k, k = 0 to 69
+7      VDD_ME  916.65     69         72.6 + 50.4 k, k = 0 to 68
+8      VSS     1056.51    70         47.4 + 50.4 k, k = 0 to 69
+9      VDD_ME  1196.37    69         72.6 + 50.4 k, k = 0 to 68
+10     VSS     1336.23    70         47.4 + 50.4 k, k = 0 to 69
+11     VDD_ME  1476.09    69         72.6 + 50.4 k, k = 0 to 68
+12     VSS     1615.95    70         47.4 + 50.4 k, k = 0 to 69
+13     VDD     1701.00    69         72.6 + 50.4 k, k = 0 to 68
+14     VDD     1723.68    69         72.6 + 50.4 k, k = 0 to 68
+15     VDD     1746.36    69         72.6 + 50.4 k, k = 0 to 68
+16     VDD     1769.04    69         72.6 + 50.4 k, k = 0 to 68
+=====  ======  =========  =========  ===============================
+
+The top's analysis is thus fed at 414 crossings on VDD_ME, 420 on VSS and 276
+on VDD, and the partition's own analysis at the same VDD_ME and VSS crossings
+within its outline, 414 on each net (run 032). ``make power-sources`` derives
+both sets from the routed DEFs. The analysis is static, at the power of the
+bench's workload at the typical corner, with the crossings as ideal sources:
+
+============  ======  ============  ==================  =========
+level         net     power         worst drop          limit
+============  ======  ============  ==================  =========
+unadilla_me   VDD_ME  119.2 mW      0.021% (0.256 mV)   0.4%
+unadilla_me   VSS     125.6 mW      0.088% (1.06 mV)    0.4%
+unadilla_me   VDD     6.34 mW       0.073% (0.875 mV)   0.4%
+me_core       VDD_ME  119.2 mW      0.059% (0.702 mV)   1.2%
+me_core       VSS     119.2 mW      0.070% (0.839 mV)   1.2%
+============  ======  ============  ==================  =========
+
+These are the figures of run 032. The limits share 1.6% of the supply between
+the levels, which is 2% at 1.25 times the workload's power (Unadilla-ME
+specification, Budgets).
 
 The load switch is driven by ``vdd_me_req`` and reports through
 ``vdd_me_good``. The block expects ``vdd_me_good`` to rise only after VDD_ME is
