@@ -292,12 +292,75 @@ These are the figures of run 032. The limits share 1.6% of the supply between
 the levels, which is 2% at 1.25 times the workload's power (Unadilla-ME
 specification, Budgets).
 
-The load switch is driven by ``vdd_me_req`` and reports through
-``vdd_me_good``. The block expects ``vdd_me_good`` to rise only after VDD_ME is
-within its operating range and to fall before it leaves it. ``vdd_me_good`` is
-synchronized inside the block, so it may change at any time. No supply
-sequencing is needed between VDD and VDD_ME beyond this handshake, and VDD must
-be up whenever ``rst_n`` is released.
+Power sequencing
+----------------
+
+VDD_ME is switched by the external load switch, which ``vdd_me_req`` drives and
+which reports through ``vdd_me_good``. The sequencer in the always-on strip
+runs the power states of the interface specification (Unadilla-ME interface,
+Power states) under ``CONTROL.power_request``. ``vdd_me_req`` comes from a
+``clk`` register. The block expects ``vdd_me_good`` to rise only after VDD_ME
+is within its operating range and to fall before it leaves it.
+``vdd_me_good`` is synchronized to ``clk`` inside the block, so it may change
+at any time. No supply sequencing is needed between VDD and VDD_ME beyond this
+handshake, and VDD must be up whenever ``rst_n`` is released. Software follows
+the sequence in ``STATUS`` (power state in bits 1:0, ``vdd_me_good`` in bit 2,
+power fault in bit 7) or through ``IRQ_STATUS`` bit 3, which is set when the
+sequencer reaches ON or OFF and raises ``irq`` when ``IRQ_ENABLE`` bit 3 is set.
+
+Power-up:
+
+====  ==============================================================  ===========================
+step  event                                                           ``STATUS``
+====  ==============================================================  ===========================
+1     software writes 1 to ``CONTROL.power_request``                  power state 0 (OFF)
+2     the sequencer, having seen the synchronized ``vdd_me_good``     power state 1 (WAKE)
+      low since it entered OFF, enters WAKE and raises
+      ``vdd_me_req``
+3     the load switch brings VDD_ME up and raises ``vdd_me_good``,     bit 2 set
+      and once it is synchronized the partition clock starts with
+      the partition in reset
+4     16 ``clk`` cycles later the partition reset is released, the    power state 2 (ON),
+      clamps open and the sequencer enters ON                         ``IRQ_STATUS`` bit 3
+5     the core takes both streams from their next start of frame      bit 6 set
+====  ==============================================================  ===========================
+
+Power-down:
+
+====  ==============================================================  ===========================
+step  event                                                           ``STATUS``
+====  ==============================================================  ===========================
+1     software writes 0 to ``CONTROL.power_request``, and the          power state 3 (SLEEP)
+      sequencer enters SLEEP
+2     the next frame goes to the edge stage, while the core            bit 6 clear
+      finishes its frame and sends the vectors and the strobe
+      that it owes
+3     once both streams have passed and the core owes nothing, the     power state 0 (OFF),
+      partition clock stops and the clamps close, the partition        ``IRQ_STATUS`` bit 3
+      reset follows, and the sequencer enters OFF and lowers
+      ``vdd_me_req``
+4     the load switch lowers ``vdd_me_good`` and removes VDD_ME       bit 2 clear
+====  ==============================================================  ===========================
+
+No vector is lost in a power-down, since the edge stage serves every frame that
+the core does not take.
+
+A quick off and on request, with ``power_request`` cleared and set again before
+the sequencer reaches OFF, still takes the sequencer through SLEEP and OFF.
+It wakes again only after it has seen the synchronized ``vdd_me_good`` low
+(Unadilla-ME interface, Requests that meet), so the load switch must lower
+``vdd_me_good`` after every fall of ``vdd_me_req``, even when ``power_request``
+is already set again. Until it does, the sequencer waits in OFF.
+``vdd_me_req`` then rises again within a few ``clk`` cycles of the fall of
+``vdd_me_good``, while VDD_ME may still be discharging, and the load switch
+must accept the request in that state.
+
+If ``vdd_me_good`` falls in WAKE after it was seen high, in ON or in SLEEP, the
+sequencer goes straight to OFF, lowers ``vdd_me_req`` and sets the power fault
+bit, and the vectors that the core owed are lost. With ``power_request`` still
+set, the sequencer wakes again as soon as it sees ``vdd_me_good`` low. The
+power fault bit stays set until software clears ``power_request`` and the
+sequencer is in OFF.
 
 Clocks and resets
 -----------------
@@ -308,6 +371,28 @@ so they need no timing relation to their clocks. ``clk`` must run while
 ``rst_n`` is asserted for the release to be seen. The block's clock tree
 starts at the ``clk`` and ``pclk`` pins, and the partition's clock passes one
 clock gate in the top.
+
+Each reset may be asserted alone, and the block then acts as the interface
+specification gives it (Unadilla-ME interface, Resets):
+
+=============  ====================================================  ===============================================
+reset          block                                                 seen at the pins
+=============  ====================================================  ===============================================
+``rst_n``      The ``clk`` domain is reset. The sequencer goes to    ``vdd_me_req`` falls, so the load switch
+               OFF, the core is clamped and reset, and the words     removes VDD_ME. Ready, valid and status
+               in flight and the vectors owed are dropped. The       outputs are low.
+               APB registers keep their values, and after the
+               release a set ``power_request`` wakes the core
+               again once ``vdd_me_good`` has been seen low.
+``presetn``    The APB registers take their reset values, so         ``pready`` is low until three ``pclk`` cycles
+               ``power_request`` is 0 and the ``clk`` side takes     after the release. The streams go on, and
+               the reset configuration. A running core finishes      ``vdd_me_req`` falls when the sequencer
+               its frame and goes through SLEEP to OFF.              reaches OFF.
+=============  ====================================================  ===============================================
+
+After either reset, each stream's words are taken and dropped without vectors
+until that stream's next start of frame. After ``presetn`` software writes the
+configuration and ``power_request`` again.
 
 Test
 ----
