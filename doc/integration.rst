@@ -399,17 +399,67 @@ Test
 
 ``test_mode`` and ``scan_en`` are static in functional operation and must be
 held low. In ``test_mode`` the partition clock gate is open, the clamps pass,
-resets come straight from the reset pins and ``vdd_me_req`` is held high, so
-VDD_ME must be supplied throughout a scan test. ``scan_in[7:0]`` and
-``scan_out[7:0]`` are the partition's chains on ``clk``, ``scan_in[8]`` and
-``scan_out[8]`` the top's chain on ``clk``, and ``scan_in[9]`` and
-``scan_out[9]`` the top's chain on ``pclk``. Shift runs at 25 MHz on both
-clocks. The chain order is written to the DEF scan-chain section of each
-level.
+the registers' resets come straight from ``rst_n`` and ``presetn``, and
+``vdd_me_req`` is held high. VDD_ME must therefore be supplied throughout a
+scan test, and both resets must be held high while shifting. ``scan_en`` high
+puts every flop on its scan input. Every flop is a scan flop, and each chain
+stays within one clock and one power domain. The lengths are those of run 032,
+11,186 flops in all.
 
-The SRAMs are tested by the block's own march test through their BIST ports,
-started and read through APB (``CONTROL.bist_start``, ``STATUS``,
-``BIST_FAIL``).
+======  ============================  ========  ===============  ======  ==========
+chain   ports                         clock     level            supply  flops
+======  ============================  ========  ===============  ======  ==========
+0 to 7  ``scan_in[k]``,               ``clk``   ``me_core``      VDD_ME  1,317 each
+        ``scan_out[k]``, k = 0 to 7
+8       ``scan_in[8]``,               ``clk``   ``unadilla_me``  VDD     434
+        ``scan_out[8]``
+9       ``scan_in[9]``,               ``pclk``  ``unadilla_me``  VDD     216
+        ``scan_out[9]``
+======  ============================  ========  ===============  ======  ==========
+
+The partition's chains run between its own scan pins, which the top joins to
+bits 0 to 7 of its scan ports, the outputs through the clamps. Shift runs at
+25 MHz (40 ns) on both clocks, with the port budgets of mode ``shift`` (Port
+timing). The flop order of each chain is in the SCANCHAINS section of its
+level's DEF (``build/flow/<level>/6_final.def``), where the partition's chains
+are named ``chain_0_clk`` to ``chain_7_clk`` and the top's ``chain_8_clk`` and
+``chain_9_pclk``. The shift test (``make scan-shift``) flushed a pattern
+through every chain of run 032's routed netlists, with ``vdd_me_req`` high in
+every ``test_mode`` cycle.
+
+BIST
+----
+
+The SRAMs are tested by the block's own march test through their BIST ports.
+It runs March C- through port A of all 13 SRAMs and then writes and reads port
+B of the nine two-port SRAMs with a word that differs at every address.
+Software starts and reads it through APB:
+
+====  ==================================================================
+step  access
+====  ==================================================================
+1     wait for power state 2 (ON) in ``STATUS`` and for the end of a frame,
+      since a start is taken only in ON with no frame in progress
+2     write 1 to ``IRQ_ENABLE`` bit 2 if the end is to raise ``irq``
+3     write 0x3 to ``CONTROL``, which sets ``bist_start`` and keeps
+      ``power_request`` at 1 (0x2 would clear it and put the core to sleep)
+4     poll ``STATUS`` until bit 3 (busy) is clear and bit 4 (done) set, or
+      wait for ``IRQ_STATUS`` bit 2
+5     read ``STATUS`` bit 5 (pass) and ``BIST_FAIL``
+====  ==================================================================
+
+A run that passes leaves ``STATUS`` bit 5 set and ``BIST_FAIL`` at 0. A run
+that fails leaves bit 4 set with bit 5 clear, and ``BIST_FAIL`` holds a 1 for
+each failing SRAM, in the order of the interface specification (Unadilla-ME
+interface, Registers). A start that is ignored sets neither busy nor done.
+While BIST runs the core takes no stream word, so both streams stall. BIST
+overwrites every SRAM, so the next frame starts without a temporal candidate.
+The partition reset clears the BIST bits, so they read 0 after a power cycle.
+
+Neither the interface specification nor the bench gives the run time as an
+exact count. In the bench's ``bist`` run ``STATUS`` showed BIST busy for 7,162
+``clk`` cycles (run 032), about 60 us at 120 MHz, measured between ``STATUS``
+reads through the status crossing.
 
 Frame-buffer controller
 -----------------------
