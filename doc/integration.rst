@@ -120,19 +120,19 @@ takes after that clock edge, and an output delay the time that it needs before
 the next one. The minimum delay of every port is 0.0 ns, so an input may
 change at the edge and an output carries no hold requirement for the chip.
 
-======  ======  ========  ==============================================================
-clock   delay   maximum   ports
-======  ======  ========  ==============================================================
-clk     input   3.3 ns    ``ref_valid``, ``ref_data``, ``ref_sof``, ``tile_valid``, ``tile_data``,
-                          ``tile_sof``, ``mv_ready``
-clk     output  3.8 ns    ``ref_ready``, ``tile_ready``, ``mv_valid``, ``mv_data``, ``stat_*``
-clk     output  4.167 ns  ``vdd_me_req``, ``scan_out[8:0]``
-clk     input   4.167 ns  ``scan_in[8:0]``
-pclk    input   9.0 ns    ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
-pclk    output  9.0 ns    ``prdata``, ``pready``, ``pslverr``
-pclk    output  10.0 ns   ``irq``, ``scan_out[9]``
-pclk    input   10.0 ns   ``scan_in[9]``
-======  ======  ========  ==============================================================
+========  ======  ========  ==============================================================
+clock     delay   maximum   ports
+========  ======  ========  ==============================================================
+``clk``   input   3.3 ns    ``ref_valid``, ``ref_data``, ``ref_sof``, ``tile_valid``, ``tile_data``,
+                            ``tile_sof``, ``mv_ready``
+``clk``   output  3.8 ns    ``ref_ready``, ``tile_ready``, ``mv_valid``, ``mv_data``, ``stat_*``
+``clk``   output  4.167 ns  ``vdd_me_req``, ``scan_out[8:0]``
+``clk``   input   4.167 ns  ``scan_in[8:0]``
+``pclk``  input   9.0 ns    ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+``pclk``  output  9.0 ns    ``prdata``, ``pready``, ``pslverr``
+``pclk``  output  10.0 ns   ``irq``, ``scan_out[9]``
+``pclk``  input   10.0 ns   ``scan_in[9]``
+========  ======  ========  ==============================================================
 
 The APB thus leaves the chip 9.0 ns of the 20 ns ``pclk`` period to bring the
 request to the pins and 9.0 ns to take the response from them. The block
@@ -394,6 +394,16 @@ After either reset, each stream's words are taken and dropped without vectors
 until that stream's next start of frame. After ``presetn`` software writes the
 configuration and ``power_request`` again.
 
+Frame-buffer controller
+-----------------------
+
+The controller must follow the stream formats and rules of the interface
+specification. In particular it must choose the reference of frame k+1 only
+after frame k's ``stat_frame_done`` strobe, and send the frame before the
+flash when ``stat_ref_hold`` is set with it. Pixels outside the frame must
+repeat the nearest edge pixel in the padded rows of reference columns and in
+tiles. Vector latency is guaranteed only while ``mv_ready`` stays high.
+
 Test
 ----
 
@@ -418,7 +428,7 @@ chain   ports                         clock     level            supply  flops
 ======  ============================  ========  ===============  ======  ==========
 
 The partition's chains run between its own scan pins, which the top joins to
-bits 0 to 7 of its scan ports, the outputs through the clamps. Shift runs at
+bits 0 to 7 of its scan ports, with the outputs passing the clamps. Shift runs at
 25 MHz (40 ns) on both clocks, with the port budgets of mode ``shift`` (Port
 timing). The flop order of each chain is in the SCANCHAINS section of its
 level's DEF (``build/flow/<level>/6_final.def``), where the partition's chains
@@ -461,12 +471,47 @@ exact count. In the bench's ``bist`` run ``STATUS`` showed BIST busy for 7,162
 ``clk`` cycles (run 032), about 60 us at 120 MHz, measured between ``STATUS``
 reads through the status crossing.
 
-Frame-buffer controller
------------------------
+Open and estimated figures
+--------------------------
 
-The controller must follow the stream formats and rules of the interface
-specification. In particular it must choose the reference of frame k+1 only
-after frame k's ``stat_frame_done`` strobe, and send the frame before the
-flash when ``stat_ref_hold`` is set with it. Pixels outside the frame must
-repeat the nearest edge pixel in the padded rows of reference columns and in
-tiles. Vector latency is guaranteed only while ``mv_ready`` stays high.
+The figures above are those of run 032 and are replaced by those of the next
+run that completes both levels. These rest on models or assumptions, or are
+open:
+
+===================  ==============================================================================
+item                 state and reason
+===================  ==============================================================================
+views and RTL        Run 032 was built before the change to the BIST's expected word (one copy for
+                     each SRAM) that followed it, so its views and netlists differ from the present
+                     RTL in ``me_bist``. The next completed run brings them together.
+antenna              A stricter count of the kit's antenna deck, which gives no credit to a diode
+                     joined only through a higher metal, reads 236.0 on the net of BIST address bit 7
+                     into ``u_ref_full1`` and 200.5 on a net into ``u_mv0``, against 220 (run 032).
+                     The sign-off's own antenna check passes. The first net is listed as pending and
+                     has not been repaired.
+top's timing         The top's sign-off times ``me_core`` through its Liberty views. Flat timing of
+                     both levels with their extracted parasitics met every mode and corner, with
+                     +0.064 ns of setup and +0.025 ns of hold (run 032), but it is the project's own
+                     check and not part of the sign-off.
+clock tree arc       The top's timing view gives ``clk`` a clock tree path of 1.047 ns at the slow
+                     corner, 0.671 ns at the typical and 0.451 ns at the fast one (run 032), which is
+                     not the registers' arrival of Clock insertion. The arc has not been traced to the
+                     point that it measures, so the chip is to balance its tree to the figures of
+                     Clock insertion and not to the view's arc.
+power                The power of Supplies is given at the typical corner only, from the activity of
+                     the bench's workload run without cell delays, so glitch power is left out.
+IR drop              The analysis is static, at the typical corner's power, with each crossing an
+                     ideal source. The chip's TopMetal2 straps, their vias, the package and dynamic
+                     drop are outside it. The top's analysis draws the partition's power at its
+                     instance as a whole, and the partition's own analysis spreads it over its cells.
+load switch          No rise or fall time is required of the load switch. The bench and the
+                     power-cycle simulation model it with 40 ``clk`` cycles to rise and 30 to fall,
+                     and a slow ramp or a partial supply is not modelled (Four-state and power
+                     checks, What the checks do not cover).
+power fault          No simulation plays a power fault. The coverage of run 032 leaves the
+                     sequencer's lines that set the power fault bit uncovered.
+scan capture         Only shift is constrained and simulated. No mode times capture (``test_mode``
+                     high, ``scan_en`` low), and no test patterns or fault coverage exist.
+BIST                 The run time is only the bench's observation above, and no run plays a failing
+                     SRAM.
+===================  ==============================================================================
