@@ -154,16 +154,32 @@ endef
 flow_placed_dir := $(FLOW_BUILD)/me_core/placed
 flow_placed_views := $(flow_placed_dir)/me_core.lef $(foreach corner,slow fast typ,$(flow_placed_dir)/me_core_$(corner).lib)
 
+# views of a placed partition: corner, stage, folder, log
 define flow_placed
-$(flow_placed_dir)/me_core_$(1).lib: $(FLOW_BUILD)/me_core/4_scan.odb flow/abstract.tcl
-	@mkdir -p $(flow_placed_dir)
-	$(call flow_run,me_core,7_abstract_placed_$(1),FLOW_VIEW_STAGE=4_scan FLOW_VIEW_DIR=$(flow_placed_dir) FLOW_CORNER=$(1) $(FLOW_OPENROAD) flow/abstract.tcl)
+$(3)/me_core_$(1).lib: $(FLOW_BUILD)/me_core/$(2).odb flow/abstract.tcl
+	@mkdir -p $(3)
+	$(call flow_run,me_core,$(4)_$(1),FLOW_VIEW_STAGE=$(2) FLOW_VIEW_DIR=$(3) FLOW_CORNER=$(1) $(FLOW_OPENROAD) flow/abstract.tcl)
 endef
-$(foreach corner,slow fast typ,$(eval $(call flow_placed,$(corner))))
+$(foreach corner,slow fast typ,$(eval $(call flow_placed,$(corner),4_scan,$(flow_placed_dir),7_abstract_placed)))
 $(flow_placed_dir)/me_core.lef: $(flow_placed_dir)/me_core_slow.lib
 
 .PHONY: me_core-abstract-placed
 me_core-abstract-placed: $(flow_placed_views)
+
+# continuous integration stitches the partition's global placement into a folder of
+# its own (flow/scan.mk) and takes the placed views for the top's early checks from it
+flow_ci_dir := $(FLOW_BUILD)/me_core/ci
+flow_ci_views := $(flow_ci_dir)/placed/me_core.lef $(foreach corner,slow fast typ,$(flow_ci_dir)/placed/me_core_$(corner).lib)
+$(foreach corner,slow fast typ,$(eval $(call flow_placed,$(corner),ci/4_scan,$(flow_ci_dir)/placed,ci/7_abstract_placed)))
+$(flow_ci_dir)/placed/me_core.lef: $(flow_ci_dir)/placed/me_core_slow.lib
+
+$(flow_ci_dir)/floorplan.check: $(flow_ci_dir)/4_scan.odb scripts/check_floorplan.py flow/me_core.tcl
+	$(FLOW_PYTHON) scripts/check_floorplan.py --level me_core $(flow_ci_dir)/4_scan.odb > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: me_core-abstract-ci
+me_core-abstract-ci: $(flow_ci_views)
 
 $(eval $(call flow_level,me_core,,,))
 $(eval $(call flow_level,unadilla_me,$(FLOW_BUILD)/me_core/me_core.lef,$(flow_core_views),--partition $(FLOW_BUILD)/me_core/6_final.odb))

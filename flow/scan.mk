@@ -19,3 +19,16 @@ $(eval $(call flow_scan,unadilla_me))
 
 $(eval $(call flow_route,me_core,,,))
 $(eval $(call flow_route,unadilla_me,$(FLOW_BUILD)/me_core/6_final.gds,$(FLOW_BUILD)/me_core/me_core.lef,$(FLOW_BUILD)/me_core/6_final.def))
+
+# chains stitched on the partition's global placement, for the checks of continuous
+# integration, which stops the flow there. the stitching legalizes the placement, since
+# it places the scan port buffers, so the result is held to the keep-outs cell by cell.
+define flow_scan_ci
+$(call flow_stamp,me_core,ci/4_scan,scan|pins,$(FLOW_BUILD)/me_core/4_1_global.odb flow/scan.tcl flow/scan_def.py $(flow_common))
+$(flow_ci_dir)/4_scan.odb: $(flow_ci_dir)/4_scan.inputs
+	$(call flow_run,me_core,ci/4_scan,FLOW_SCAN_FROM=4_1_global FLOW_SCAN_TO=ci/4_scan $(FLOW_OPENROAD) flow/scan.tcl)
+	@$(FLOW_PYTHON) flow/scan_def.py $(flow_ci_dir)/4_scan.def $(flow_ci_dir)/4_scan.chains $(flow_ci_dir)/4_scan.def
+$(flow_ci_dir)/4_scan.def $(flow_ci_dir)/4_scan.v $(flow_ci_dir)/4_scan.chains: $(flow_ci_dir)/4_scan.odb
+endef
+
+$(eval $(call flow_scan_ci))
