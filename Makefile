@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model cases ci ci-function ci-flow ci-early ci-scan signoff signoff-core signoff-top signoff-own utilization lint picture flow-check-negative
+.PHONY: all model cases ci ci-function ci-flow ci-early ci-early-core ci-early-top ci-scan ci-check-negative signoff signoff-core signoff-top signoff-own utilization lint picture flow-check-negative
 
 all: flow
 
@@ -50,15 +50,20 @@ ci: model ci-function ci-flow ci-early ci-scan
 ci-function:
 	$(SIGNOFF) run signoff/unadilla_me.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
-ci-flow: flow-ci
+ci-flow: me_core-global
 
-ci-early: me_core-global me_core-abstract-placed unadilla_me-synth
-	$(SIGNOFF) run signoff/me_core.toml --early build/flow/me_core/4_1_global.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early-me_core
-	$(SIGNOFF) run signoff/unadilla_me.toml --early build/flow/unadilla_me/1_synth.v -D core_views=$(flow_placed_dir) -j $(SIGNOFF_CORES) --out build/signoff/ci-early-unadilla_me
+# early sign-off of both levels
+ci-early: ci-early-core ci-early-top
 
-# the placed and stitched partition held to the floorplan and scan targets, and the
-# check seen to fail on a turned macro
-ci-scan: me_core-check flow-check-negative
+ci-early-core: me_core-global
+	$(SIGNOFF) run signoff/me_core.toml --early $(FLOW_BUILD)/me_core/4_1_global.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early-me_core
+
+ci-early-top: unadilla_me-synth me_core-abstract-ci
+	$(SIGNOFF) run signoff/unadilla_me.toml --early $(FLOW_BUILD)/unadilla_me/1_synth.v -D core_views=$(flow_ci_dir)/placed -j $(SIGNOFF_CORES) --out build/signoff/ci-early-unadilla_me
+
+# the partition's global placement, stitched, held to the floorplan and scan targets,
+# and the check seen to fail on a turned macro
+ci-scan: $(flow_ci_dir)/floorplan.check ci-check-negative
 
 # full sign-off of both levels, partition first, then the project's own scripts on
 # the routed levels
@@ -88,14 +93,21 @@ $(FLOW_BUILD)/unadilla_me/layout.png: $(FLOW_BUILD)/unadilla_me/6_final.odb $(FL
 	$(FLOW_PYTHON) flow/picture.py $(FLOW_BUILD)/unadilla_me/6_final.def "$(flow_kit_lefs) $(FLOW_BUILD)/me_core/me_core.lef" $@ $(FLOW_BUILD)/me_core/6_final.def
 
 # the floorplan check must fail on a partition whose first full-resolution SRAM is
-# turned by 90 degrees
-flow-check-negative: $(FLOW_BUILD)/me_core/4_scan.odb
-	@mkdir -p build/negative
+# turned by 90 degrees: the placed DEF, and a folder for the turned copy and the log
+define flow_check_turned
+	@mkdir -p $(2)
 	sed -E 's/^(    - u_ref_full0\.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist \+ FIXED \( [0-9-]+ [0-9-]+ \)) [A-Z]+ ;/\1 W ;/' \
-	  $(FLOW_BUILD)/me_core/4_scan.def > build/negative/me_core_turned.def
-	@grep -q 'u_ref_full0.u_macro .* W ;' build/negative/me_core_turned.def || { echo "flow-check-negative: the macro was not turned"; exit 1; }
-	@if $(FLOW_PYTHON) scripts/check_floorplan.py --level me_core build/negative/me_core_turned.def > build/negative/check.log 2>&1; then \
-	  cat build/negative/check.log; echo "flow-check-negative: the check passed a turned macro"; exit 1; \
+	  $(1) > $(2)/me_core_turned.def
+	@grep -q 'u_ref_full0.u_macro .* W ;' $(2)/me_core_turned.def || { echo "$@: the macro was not turned"; exit 1; }
+	@if $(FLOW_PYTHON) scripts/check_floorplan.py --level me_core $(2)/me_core_turned.def > $(2)/check.log 2>&1; then \
+	  cat $(2)/check.log; echo "$@: the check passed a turned macro"; exit 1; \
 	else \
-	  grep '^FAIL' build/negative/check.log; echo "flow-check-negative: the check failed as it must"; \
+	  grep '^FAIL' $(2)/check.log; echo "$@: the check failed as it must"; \
 	fi
+endef
+
+flow-check-negative: $(FLOW_BUILD)/me_core/4_scan.odb
+	$(call flow_check_turned,$(FLOW_BUILD)/me_core/4_scan.def,build/negative)
+
+ci-check-negative: $(flow_ci_dir)/4_scan.odb
+	$(call flow_check_turned,$(flow_ci_dir)/4_scan.def,build/negative/ci)

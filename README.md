@@ -107,12 +107,15 @@ input that must fail:
 | `make utilization` | all standard cells of both levels and the 13 SRAMs over the top's core, with the floorplan and scan targets | `make flow-check-negative`: a turned SRAM |
 
 `make ci` runs the model checks, `signoff run --only lock,design,bench,mutants,coverage`
-on the top, `me_core` through global placement with its floorplan check
-(`scripts/check_floorplan.py`), `signoff run --early` on both levels, and the placed
-and stitched `me_core` held to the floorplan and scan targets, with the check seen to
-fail on a turned macro (`make flow-check-negative`). The project's own simulations
-on the routed netlists are not in CI, since they need both levels routed (about
-100 minutes on eight threads in run 024).
+on the top, `me_core` through global placement with the stage's own checks,
+`signoff run --early` on both levels, and `me_core`'s global placement, with its chains
+stitched, held to the floorplan and scan targets (`scripts/check_floorplan.py`), with
+the check seen to fail on a turned macro (`make ci-check-negative`). The chains are
+stitched by the flow's scan script, which also legalizes the placement, into
+`build/flow/me_core/ci/`, and the top's early run reads the partition's views made
+from that database. The
+project's own simulations on the routed netlists are not in CI, since they need both
+levels routed (about 100 minutes on eight threads in run 024).
 
 ## Repository
 
