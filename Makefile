@@ -2,6 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+CI_SIGNOFF_CORES ?= 6
+CI_JOBS ?= 6
 
 .PHONY: all model cases ci ci-function ci-flow ci-early ci-early-core ci-early-top ci-scan ci-check-negative signoff signoff-core signoff-top signoff-own utilization lint picture flow-check-negative
 
@@ -44,11 +46,14 @@ lint:
 	fi
 
 # continuous integration: lock, design and bench with mutants, the partition
-# through global placement, early sign-off of both levels, floorplan checks
-ci: model ci-function ci-flow ci-early ci-scan
+# through global placement, early sign-off of both levels, floorplan checks.
+# the parts run side by side, and the function checks take six cores, since each
+# openroad session takes eight of the machine's fifteen.
+ci:
+	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target model ci-function ci-flow ci-early ci-scan
 
 ci-function:
-	$(SIGNOFF) run signoff/unadilla_me.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/unadilla_me.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-flow: me_core-global
 

@@ -113,7 +113,8 @@ stitched, held to the floorplan and scan targets (`scripts/check_floorplan.py`),
 the check seen to fail on a turned macro (`make ci-check-negative`). The chains are
 stitched by the flow's scan script, which also legalizes the placement, into
 `build/flow/me_core/ci/`, and the top's early run reads the partition's views made
-from that database. The
+from that database. The parts run side by side (`make --jobs=6`), with the function
+checks on six cores (`CI_SIGNOFF_CORES`) beside OpenROAD's eight threads. The
 project's own simulations on the routed netlists are not in CI, since they need both
 levels routed (about 100 minutes on eight threads in run 024).
 
