@@ -50,7 +50,7 @@ lint:
 # the parts run side by side, and the function checks take six cores, since each
 # openroad session takes eight of the machine's fifteen.
 ci:
-	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target model ci-function ci-flow ci-early ci-scan
+	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target --no-print-directory model ci-function ci-flow ci-early ci-scan
 
 ci-function:
 	$(SIGNOFF) run signoff/unadilla_me.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) --out build/signoff/ci-function
