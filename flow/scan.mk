@@ -20,9 +20,9 @@ $(eval $(call flow_scan,unadilla_me))
 $(eval $(call flow_route,me_core,,,))
 $(eval $(call flow_route,unadilla_me,$(FLOW_BUILD)/me_core/6_final.gds,$(FLOW_BUILD)/me_core/me_core.lef,$(FLOW_BUILD)/me_core/6_final.def))
 
-# chains stitched on the partition's global placement, for the checks of continuous
-# integration, which stops the flow there. the stitching legalizes the placement, since
-# it places the scan port buffers, so the result is held to the keep-outs cell by cell.
+# chains stitched on the partition's global placement for continuous integration,
+# which takes the flow no further. the stitching legalizes the placement after it adds
+# the scan port buffers, so the result is held to the keep-outs cell by cell.
 define flow_scan_ci
 $(call flow_stamp,me_core,ci/4_scan,scan|pins,$(FLOW_BUILD)/me_core/4_1_global.odb flow/scan.tcl flow/scan_def.py $(flow_common))
 $(flow_ci_dir)/4_scan.odb: $(flow_ci_dir)/4_scan.inputs
