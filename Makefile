@@ -107,7 +107,9 @@ define flow_check_turned
 	@if $(FLOW_PYTHON) scripts/check_floorplan.py --level me_core $(2)/me_core_turned.def > $(2)/check.log 2>&1; then \
 	  cat $(2)/check.log; echo "$@: the check passed a turned macro"; exit 1; \
 	else \
-	  grep '^FAIL' $(2)/check.log; echo "$@: the check failed as it must"; \
+	  grep '^FAIL' $(2)/check.log; \
+	  grep -q '^FAIL macro orientation: u_ref_full0.u_macro' $(2)/check.log || { echo "$@: the check failed for another reason"; exit 1; }; \
+	  echo "$@: the check failed as it must"; \
 	fi
 endef
 
