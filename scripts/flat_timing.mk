@@ -9,6 +9,13 @@ FLAT_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FLAT_REPORTS ?= build/flat_timing
 FLAT_NEGATIVE ?= $(FLAT_REPORTS)/negative
 FLAT_STA ?= sta -no_init -no_splash -exit
+FLAT_THREADS ?= 4
+
+# the top's constraints: the project's SDC of each mode (flow), or the hand-off SDC of each
+# mode and corner (handoff), whose clock arrivals are written out as figures
+FLAT_CONSTRAINTS ?= flow
+FLAT_HANDOFF ?= build/handoff
+flat_sdc = $(if $(filter handoff,$(FLAT_CONSTRAINTS)),$(FLAT_HANDOFF)/unadilla_me.$(1).$(firstword $(subst _, ,$(2))).sdc,constraints/unadilla_me.$(1).sdc)
 
 flat_sessions := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
@@ -16,7 +23,7 @@ flat_sessions := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 # defaults. the shell variable code holds its exit status.
 define flat_run
 mkdir -p $(3); \
-env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=$(call flat_sdc,$(1),$(2)) FLAT_THREADS=$(FLAT_THREADS) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_CORE_NETLIST=$(FLAT_CORE_NETLIST) \
   FLAT_TOP_SPEF=$(subst %,$(2),$(FLAT_TOP_SPEF)) FLAT_CORE_SPEF=$(subst %,$(2),$(FLAT_CORE_SPEF)) $(4) \
   $(FLAT_STA) scripts/flat_timing.tcl > $(3)/session.log 2>&1; \

@@ -1,5 +1,5 @@
 source flow/kit.tcl
-sta::set_thread_count 4
+sta::set_thread_count $::env(FLAT_THREADS)
 
 # the standard-cell views that sign-off reads at each level: the platform's Liberty, whose
 # revision (0.1.3) times the routed partition as sign-off does; the kit's library folder
@@ -15,6 +15,7 @@ set top_netlist $::env(FLAT_TOP_NETLIST)
 set core_netlist $::env(FLAT_CORE_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set core_spef $::env(FLAT_CORE_SPEF)
+set sdc $::env(FLAT_SDC)
 set clk_period [expr {[info exists ::env(FLAT_CLK_PERIOD)] ? $::env(FLAT_CLK_PERIOD) : ""}]
 file mkdir $out
 
@@ -35,8 +36,8 @@ if {$corner eq ""} {
 }
 
 # inputs
-set sdc constraints/unadilla_me.$mode.sdc
-foreach file [list $top_netlist $core_netlist $top_spef $core_spef $sdc $cell_lib($corner) {*}$sram_libs($corner)] {
+set arrival_helpers /opt/signoff/sdc.tcl
+foreach file [list $top_netlist $core_netlist $top_spef $core_spef $sdc $arrival_helpers $cell_lib($corner) {*}$sram_libs($corner)] {
   if {![file isfile $file] || ![file readable $file]} {
     stop "missing input $file"
   }
@@ -179,7 +180,11 @@ foreach line [split [string trim $text] \n] {
 
 # clock arrival
 # a register's arrival is midway between its early and late arrival, as in the port
-# budgets, and the SRAM clock pins are left out as at sign-off
+# budgets, and the SRAM clock pins are left out as at sign-off. the hand-off SDC does not
+# load the helpers that measure it.
+if {[info commands ::clock_arrival::latencies] eq ""} {
+  source $arrival_helpers
+}
 proc ns {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
 }
