@@ -27,10 +27,12 @@ add_power_state ss_always_on -state ON {-supply_expr {power == `{FULL_ON, 1.2} &
 
 # isolation
 # the clamps are AND gates instantiated in the RTL (me_clamp, sg13g2_and2_1);
-# this strategy names them so that tools see the outputs as isolated
+# this strategy names them so that tools see the outputs as isolated. the signal is
+# named by the top's net, which the routed netlist keeps; the sequencer's output pin is
+# flattened away there.
 set_isolation iso_core_outputs -domain PD_CORE -applies_to outputs \
   -isolation_supply_set ss_always_on -clamp_value 0 \
-  -isolation_signal u_sequencer/clamp_pass -isolation_sense low \
+  -isolation_signal clamp_pass -isolation_sense low \
   -location parent
 use_interface_cell iso_core_outputs_cells -strategy iso_core_outputs \
   -domain PD_CORE -lib_cells {sg13g2_and2_1}
