@@ -11,28 +11,47 @@ once, beside the name of its run.
 Views
 -----
 
-``make`` builds every view from the repository and the installed tools. None of
-them is committed.
+``make handoff HANDOFF_RUN=<run>`` gathers the views of both levels from the routed
+databases, their views and sign-off's extraction into ``build/handoff/``, checks each
+and writes ``build/handoff/MANIFEST``: each file's size and SHA-256, the commit, whether
+the tree held uncommitted changes, and the run. It builds nothing and stops on the first
+view that is missing, empty or fails its check; a folder without the manifest is not a
+hand-off. None of the views is committed. ``make handoff-negative`` runs each check on
+a bad input made from the hand-off.
 
-=====================  ==============================================  ==========================================
-view                   file                                            note
-=====================  ==============================================  ==========================================
-layout                 ``build/flow/unadilla_me/6_final.gds``          ``me_core`` merged in
-abstract               ``build/flow/unadilla_me/unadilla_me.lef``      pins, obstructions on Metal1 to Metal5,
-                                                                       supply straps on TopMetal1
-timing                 ``build/flow/unadilla_me/unadilla_me_*.lib``    slow, typ and fast, each written alone
-netlist                ``build/flow/unadilla_me/6_final.v``,           the top with ``me_core`` as an instance,
-                       ``build/flow/me_core/6_final.v``                and the partition
-parasitics             ``build/flow/<level>/6_final.spef``             the platform's extraction rules
-constraints            ``constraints/unadilla_me.func.sdc``,           modes ``func`` and ``shift``
-                       ``constraints/unadilla_me.shift.sdc``
-power intent           ``constraints/unadilla_me.upf``                 domains, supplies, isolation
-=====================  ==============================================  ==========================================
+=====================  ==============================================  ==============================================
+view                   file in ``build/handoff/``                      note and check
+=====================  ==============================================  ==============================================
+layout                 ``unadilla_me.gds``, ``me_core.gds``            the top's GDS as the flow streams it, checked
+                                                                       to hold ``me_core`` once with the partition
+                                                                       GDS's cells and shapes
+abstract               ``<level>.lef``                                 checked: every pin of the layout, obstructions
+                                                                       over the block on Metal1 to Metal5, supply
+                                                                       pins on TopMetal1 alone, nothing on TopMetal2
+timing                 ``<level>_slow.lib``, ``_typ.lib``,             each corner written in a session of its own
+                       ``_fast.lib``
+netlist                ``<level>.v``, ``<level>.pg.v``                 from ``6_final.odb``, ``.pg.v`` with supply
+                                                                       pins; the top with ``me_core`` as one
+                                                                       instance; cells without signal pins (fill)
+                                                                       left out
+parasitics             ``<level>_slow.spef``, ``_typ.spef``,           sign-off's extraction,
+                       ``_fast.spef``                                  ``build/signoff/<level>/parasitics/``,
+                                                                       capacitance scaled 1.12 (slow) and 0.88 (fast)
+constraints            ``<level>.<mode>.<corner>.sdc``                 modes ``func`` and ``shift``, plain SDC; read
+                                                                       back by ``sta`` on the netlist, with no
+                                                                       message and no ``check_setup`` finding
+power intent           ``unadilla_me.upf``                             read by OpenROAD against the routed top:
+                                                                       domains, supplies and isolation must resolve
+placement and scan     ``<level>.def``                                 checked for its SCANCHAINS section
+=====================  ==============================================  ==============================================
 
-``make flow`` writes all of them (``make unadilla_me-abstract`` the abstract and
-timing views alone). The sign-off command extracts each level again for its slow,
-typical and fast corners and keeps those parasitics under
-``build/signoff/<level>/parasitics/``.
+The project's SDC counts each port delay from the register whose clock arrival is
+nearest the mean of its clock's registers, which a procedure of the sign-off tools finds
+in the timer. The hand-off SDC is written from it by ``flow/handoff_sdc.tcl`` with that
+arrival as figures, the ones that sign-off's timing of the run measured at each corner:
+late (times the late derate) in ``-max`` delays and early in ``-min`` ones, as the
+timer takes a register's arrival. It therefore comes in one file for each mode and
+corner. ``make flat-timing FLAT_CONSTRAINTS=handoff`` times both levels on it.
 
 Pins
 ----

@@ -90,6 +90,7 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make flow` | both levels to GDS and their views, `me_core` first |
 | `make picture` | the layout picture of both routed levels |
 | `make power-sources` | the IR feed points of both levels, from the routed DEFs |
+| `make handoff HANDOFF_RUN=<run>` | the hand-off views of both levels, each checked, with a manifest, in `build/handoff/` (`doc/integration.rst`, Views); `make handoff-negative` runs each check on a bad input |
 | `make signoff` | the full sign-off of `me_core` and then `unadilla_me`, then the scripts below |
 | `make lint` | Verilator lint of the RTL |
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
@@ -100,7 +101,7 @@ input that must fail:
 
 | command | check | bad input that must fail |
 |---|---|---|
-| `make flat-timing` | both final netlists with each level's extracted parasitics in `sta`, every mode and corner; clock skew and insertion delay at each level and across the boundary | `make flat-timing-negative`: a missing parasitics file |
+| `make flat-timing` | both final netlists with each level's extracted parasitics in `sta`, every mode and corner, on the project's SDC or, with `FLAT_CONSTRAINTS=handoff`, on the top's hand-off SDC; clock skew and insertion delay at each level and across the boundary | `make flat-timing-negative`: a missing parasitics file |
 | `make scan-shift` | a pattern flushed through every chain of both routed netlists, with `vdd_me_req` asserted high throughout `test_mode` | `make scan-shift-negative`: two flops' scan inputs swapped |
 | `make four-state SIM_DESIGN=netlist` | four-state reset in Icarus: no control output unknown after reset | `make four-state-negative`: the `vdd_me_req` buffer left without input |
 | `make power-cycle SIM_DESIGN=netlist` | VDD_ME nets unknown while off, no port or always-on flop unknown, vectors equal to the model's after wake-up | a missing clamp, found on the RTL in run 013 |
