@@ -11,7 +11,7 @@ HANDOFF_PYTHON ?= $(FLOW_PYTHON)
 
 handoff_levels := me_core unadilla_me
 handoff_modes := func shift
-# each view corner with the sign-off corner of the same name
+# each view corner and the sign-off corner it stands for
 handoff_corners := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 handoff_views := $(foreach level,$(handoff_levels),$(level).gds $(level).lef $(level).def $(level).v $(level).pg.v \
   $(foreach corner,slow typ fast,$(level)_$(corner).lib $(level)_$(corner).spef) \
