@@ -25,12 +25,16 @@ for cell in layout.each_cell():
         cell.clear()
 # the kit's SRAM layouts carry a few cells that are empty as shipped (BITKIT edge, corner
 # and tap cells); only those may stay empty
+# a partition's layout carries the kit's cells again: a later file replaces a cell of
+# the same name rather than adding its shapes a second time
 shipped_empty = set()
+replace = pya.LoadLayoutOptions()
+replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for gds in gds_files.split():
     source = pya.Layout()
     source.read(gds)
     shipped_empty.update(cell.name for cell in source.each_cell() if cell.is_empty())
-    layout.read(gds)
+    layout.read(gds, replace)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
