@@ -2,6 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+# a full sign-off renews the recorded figures (runs/signoff.csv), which are committed after it
+SIGNOFF_RECORD ?= --record
 CI_SIGNOFF_CORES ?= 6
 CI_JOBS ?= 6
 
@@ -17,6 +19,7 @@ include tests/scan/scan.mk
 include scripts/flat_timing.mk
 include scripts/power_sources.mk
 include scripts/antenna.mk
+include flow/handoff.mk
 
 # reference model and cycle model
 model:
@@ -75,12 +78,13 @@ ci-scan: $(flow_ci_dir)/floorplan.check ci-check-negative
 signoff: signoff-core signoff-top signoff-own
 
 signoff-core: me_core-final
-	$(SIGNOFF) run signoff/me_core.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/me_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-top: signoff-core unadilla_me-final unadilla_me-abstract
-	$(SIGNOFF) run signoff/unadilla_me.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/unadilla_me.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-own: signoff-top
+	$(MAKE) handoff HANDOFF_RUN=$(or $(RUN),$(shell git rev-parse --short HEAD))
 	$(MAKE) flat-timing flat-timing-negative utilization flow-check-negative scan-shift scan-shift-negative
 	$(MAKE) antenna-strict antenna-strict-negative
 	$(MAKE) four-state four-state-negative power-cycle SIM_DESIGN=netlist

@@ -11,9 +11,10 @@ FLAT_NEGATIVE ?= $(FLAT_REPORTS)/negative
 FLAT_STA ?= sta -no_init -no_splash -exit
 FLAT_THREADS ?= 4
 
-# the top's constraints: the project's SDC of each mode (flow), or the hand-off SDC of each
-# mode and corner (handoff), whose clock arrivals are written out as figures
-FLAT_CONSTRAINTS ?= flow
+# the top's constraints: the hand-off SDC of each mode and corner (handoff), whose clock
+# arrivals are written out as figures, so that the block is timed flat with what the chip
+# receives, or the project's SDC of each mode (flow)
+FLAT_CONSTRAINTS ?= handoff
 FLAT_HANDOFF ?= build/handoff
 flat_sdc = $(if $(filter handoff,$(FLAT_CONSTRAINTS)),$(FLAT_HANDOFF)/unadilla_me.$(1).$(firstword $(subst _, ,$(2))).sdc,constraints/unadilla_me.$(1).sdc)
 
