@@ -2,6 +2,7 @@ source flow/load_late.tcl
 source flow/guides.tcl
 
 read_db $out/5_route.odb
+leave_room_for_macro_metal
 read_corner_views
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
@@ -27,10 +28,12 @@ set route_options [list -output_drc $out/6_route.drc.rpt -drc_report_iter_step 5
 detailed_route {*}$route_options
 
 # nets that break an antenna rule get diodes in the free rows next to their gates and
-# are routed again, in two rounds at most. fill comes after, so that the diodes have room
-# and no routed cell moves (run 020: with the fill taken out and put back around the
-# repair, legalization moved 147 routed cells and the reroute stopped with DRT-1231).
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+# are routed again, in four rounds at most: with the lowered limits, two rounds on run
+# 032's partition (405 nets, then 31) still left 8 (run 033). fill comes after, so that
+# the diodes have room and no routed cell moves (run 020: with the fill taken out and put
+# back around the repair, legalization moved 147 routed cells and the reroute stopped
+# with DRT-1231).
+for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 0
   check_placement
   clear_guide_congestion

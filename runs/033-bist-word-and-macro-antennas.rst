@@ -34,3 +34,47 @@ register-to-register transfer one cycle ahead of the compare, and the compare an
 stay beside the SRAM. The copies are loaded only for the macro that is read, which keeps
 synthesis from merging them. The figures of this section come from a query of the routed
 database and a setup query of run 032's extraction at the slow corner.
+
+Antennas into the SRAMs
+-----------------------
+
+The stricter count (``make antenna-strict``) read 236.0 on one net of the top's GDS and
+200.5 on another. The first is BIST address bit 7 (``net52988``), which enters
+``u_ref_full1`` at ``A_BIST_ADDR[7]`` and ``B_BIST_ADDR[7]``. The deck's ratios on it, and the
+router's own on the same pin::
+
+    deck     m2_ratio 84.51   sum_m1_m3 101.99   m4_ratio 134.02   sum_m1_m4 236.01
+    router   Metal2 3.96      Metal3 20.53       Metal4 +134.02    Metal4 cumulative 154.56 (limit 200)
+
+The Metal4 figures agree. The difference lies in Metal2: the SRAM's LEF gives this pin
+``ANTENNAPARTIALMETALAREA 16.1109 LAYER Metal2`` on a gate of 0.20085 um2, a ratio of 80.2
+inside the macro, and OpenROAD's checker leaves a macro pin's own metal out. Its
+``repair_antennas -ratio_margin`` does not reach such a net either, because the margin
+scales the partial ratios and not the cumulative ones: on run 032's routed partition a
+margin of 30, 60 and 90 found 0 nets to repair. Over the three SRAM masters the largest
+internal ratio is 82.4 (``ANTENNAMAXAREACAR``, the address pins of the two-port macros).
+
+The routing stage now lowers each routing layer's cumulative limit by the largest internal
+ratio of the SRAMs placed in the level, from 200 to 117.6 in the partition, before its
+first antenna check (``leave_room_for_macro_metal`` in ``flow/guides.tcl``). The lowered
+limits are stored with the database, so the ECO's antenna rounds keep them. The top has no
+SRAM and keeps the kit's limits.
+
+The change was tried first on run 032's partition after its ECO, with the fill taken
+out, routed again as the stage does it in two rounds, then written to GDS by the final
+stage and counted by ``make antenna-strict`` on ``me_core`` alone::
+
+    round 1   405 nets above the lowered limits, 673 diodes, 0 DRC after routing
+    round 2    31 nets, 41 diodes, 0 DRC after routing
+    left        8 nets, all on standard-cell gates (router's worst 216.6, limit 117.6)
+    stricter count on me_core: pass, highest cumulative ratio 217.3, limit 220
+
+Both nets into the SRAMs that run 032's top read at 236.0 and 200.5 are below 200 now.
+The one net still above 200 is one of the eight that the second round left, a
+standard-cell net, whose count in the router and in the deck agree within 1 (216.6 and
+217.3). The stage therefore takes up to four rounds instead of two.
+
+``make antenna-strict`` on run 032's own top GDS, its bad input, fails as it must::
+
+    Ant.b_Metal4       worst    236.0 in me_core at polygon: (1253.415,171.04;1253.415,172.025;...)
+    antenna: cumulative ratio above 220 on Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
