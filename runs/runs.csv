@@ -101,3 +101,4 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 032,unadilla_me,495937b,routed and extracted (no ECO repairs),,,,0.474,0.000,0.043,0,0,032-eco-met-and-signoff.rst
 032,both,495937b,flat timing of both routed levels,,,52.5,0.064,0.000,0.025,,,032-eco-met-and-signoff.rst
 032,unadilla_me,495937b,sign-off (SIGNOFF PASS),2195,76286,52.5,0.545,0.000,0.043,,0,032-eco-met-and-signoff.rst
+033,me_core,e070eb2,"trial of the lowered antenna limits on run 032's partition after its ECO (two rounds, 714 diodes; stricter count 217.3 against 220)",,,,,,,,0,033-bist-word-and-macro-antennas.rst

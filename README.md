@@ -133,6 +133,11 @@ stitched by the flow's scan script, which also legalizes the placement, into
 `build/flow/me_core/ci/`, and the top's early run reads the partition's views made
 from that database. The parts run side by side (`make --jobs=6`), with the function
 checks on six cores (`CI_SIGNOFF_CORES`) beside OpenROAD's eight threads. The
+last landing's CI took 2,788 s with the parts in series. Side by side, from an empty
+build folder, `make ci` passed in 1,313 s on a machine that was also running a flow and
+two antenna decks (load average 20 to 30); its critical path is the partition's
+synthesis (178 s idle) and global placement (648 s idle) followed by the early run, about
+16 minutes on an idle machine. The
 project's own simulations on the routed netlists are not in CI, since they need both
 levels routed (about 100 minutes on eight threads in run 024).
 
