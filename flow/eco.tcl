@@ -45,7 +45,8 @@ proc corner_violators {corner {checks {-max_slew -max_capacitance -max_fanout}}}
   foreach line [split $text \n] {
     if {![string match {*(VIOLATED)*} $line]} continue
     incr lines
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+    # a fanout row can come without its slack (9 loads against 8 in run 034)
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+(\s+[-0-9.]+)?\s+\(VIOLATED\)$} $line -> name]} {
       incr read
       if {[lsearch -exact $pins $name] < 0} {
         lappend pins $name
@@ -296,7 +297,7 @@ proc worst_slack_of {args} {
   get_property [lindex $paths 0] slack
 }
 # the clock's arrival at the pin at the slow corner, midway between early and late, as the
-# SDC's helper measures the mean
+# constraints' clock_arrival procedures measure the mean
 proc clock_arrival_of {clock_pin} {
   sta::worst_slack_cmd max
   set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
