@@ -102,3 +102,7 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 032,both,495937b,flat timing of both routed levels,,,52.5,0.064,0.000,0.025,,,032-eco-met-and-signoff.rst
 032,unadilla_me,495937b,sign-off (SIGNOFF PASS),2195,76286,52.5,0.545,0.000,0.043,,0,032-eco-met-and-signoff.rst
 033,me_core,e070eb2,"trial of the lowered antenna limits on run 032's partition after its ECO (two rounds, 714 diodes; stricter count 217.3 against 220)",,,,,,,,0,033-bist-word-and-macro-antennas.rst
+034,me_core,1c9ed15,"placed, scanned and clock tree (8 chains of 1,321)",,,,0.057,0.000,,,,034-clean-run.rst
+034,me_core,1c9ed15,global route with repairs (87 overflowing edges),,,,-0.368,-1.685,0.100,87,,034-clean-run.rst
+034,me_core,6c92afc,"detailed route with four antenna rounds against the lowered limits (1,124 diodes; 46 nets over 8 loads)",,,,-0.733,-5.575,-0.030,,0,034-clean-run.rst
+034,me_core,463216c,ECO round 0 extraction (57 electrical misses),,,,-0.874,,-0.076,,0,034-clean-run.rst

@@ -31,8 +31,13 @@ carried over from earlier runs, and it left two faults, which run 033
   so the partition's routing now lowers its cumulative antenna limits by the largest
   internal ratio of its SRAMs. The check stands in `signoff/pending` until it passes.
 
-Run 034 rebuilds both levels from an empty build folder with these changes. Until it
-has passed, the figures below are run 032's, on the RTL before the BIST change.
+Run 034 (`runs/034-clean-run.rst`) rebuilds both levels from an empty build folder with
+these changes. It has reached the partition's ECO: detailed routing met its own antenna
+count with no DRC error, but the lowered limits put a diode beside every gate of 579
+nets, which left 46 nets over the fanout limit of 8, and the ECO's first extraction reads
+-0.874 ns with 57 electrical misses. The next change gives room only to the nets into
+SRAM pins. Until a clean run has passed, the figures below are run 032's, on the RTL
+before the BIST change.
 
 ## Targets and measured results
 
