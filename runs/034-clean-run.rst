@@ -12,7 +12,7 @@ are the ones that a checkout of 6c92afc would build.
 Repeatability
 -------------
 
-A first start at commit 43118d7, before the BIST change, was stopped in resize. Its
+A first start at commit ade1793, before the BIST change, was stopped in resize. Its
 synthesis, floorplan, grid and global placement had the same input hashes as run 032's,
 and gave the same results: the synthesized netlist was identical byte for byte, and
 global placement ended at the same iteration with the same wire length as run 032::
