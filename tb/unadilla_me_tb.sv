@@ -183,6 +183,9 @@ module unadilla_me_tb;
   logic frame_count_checked = 1'b1;
   // BIST done is owed in IRQ_STATUS at the end of the run
   logic bist_expected = 1'b0;
+  // BIST_FAIL flags that every BIST must report, set only in a run with a planted fault
+  logic [12:0] bist_fail_expected = '0;
+  int bist_runs = 0;
   int expected_rises = 1;
   int expected_falls = 0;
   int cut_frame_expected = -1;
@@ -1070,6 +1073,20 @@ module unadilla_me_tb;
     apb_expect(ADDRESS_FLASH, FLASH_RESET, 32'hFFFF, "FLASH after presetn");
   endtask
 
+  task automatic check_bist_result(input logic [31:0] status);
+    logic [31:0] flags;
+
+    bist_runs++;
+    apb_read(ADDRESS_BIST_FAIL, flags);
+    $display("NOTE BIST run %0d: STATUS %08h, pass %b, BIST_FAIL %04h", bist_runs, status, status[5], flags[12:0]);
+    if (status[5] !== (bist_fail_expected == '0)) begin
+      fail($sformatf("STATUS %08h: BIST pass %b, expected %b", status, status[5], bist_fail_expected == '0));
+    end
+    if (flags[12:0] !== bist_fail_expected) begin
+      fail($sformatf("BIST_FAIL reads %08h, expected %08h under mask 00001fff", flags, {19'h0, bist_fail_expected}));
+    end
+  endtask
+
   task automatic run_bist();
     logic [31:0] status;
     logic busy_seen;
@@ -1119,8 +1136,7 @@ module unadilla_me_tb;
         finish_run();
       end
     end
-    if (!status[5]) fail($sformatf("STATUS %08h: BIST done without pass", status));
-    apb_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h1FFF, "BIST_FAIL");
+    check_bist_result(status);
 
     // status lags the core by its crossing, so the last polls before the end are not judged
     if (busy_seen) begin
@@ -1165,8 +1181,7 @@ module unadilla_me_tb;
         finish_run();
       end
     end
-    if (!status[5]) fail($sformatf("STATUS %08h: BIST done without pass", status));
-    apb_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h1FFF, "BIST_FAIL");
+    check_bist_result(status);
   endtask
 
   // the core's reset must clear BIST done, so a wake after BIST raises no BIST done event
@@ -1365,6 +1380,7 @@ module unadilla_me_tb;
       tile_words_taken[f] = 0;
       vectors_taken[f] = 0;
     end
+    void'($value$plusargs("bist_fail=%h", bist_fail_expected));
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
     end
