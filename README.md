@@ -100,6 +100,7 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make model` | cycle model and the reference model's checks |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench-bist-netlist` | the bench's run `bist` on both routed netlists with the kit's models, each macro's BIST ports watched; `make bench-bist-netlist-negative` plants a stuck bit in `u_ref_full1`, which must fail its flag alone |
 | `make bench-misses` | runs the bench's listed misses, which fail on the present RTL (none at present) |
 | `make flow` | both levels to GDS and their views, `me_core` first |
 | `make picture` | the layout picture of both routed levels |
