@@ -2,7 +2,6 @@ source flow/load_late.tcl
 source flow/guides.tcl
 
 read_db $out/5_route.odb
-leave_room_for_macro_metal
 read_corner_views
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
@@ -28,8 +27,8 @@ set route_options [list -output_drc $out/6_route.drc.rpt -drc_report_iter_step 5
 detailed_route {*}$route_options
 
 # nets that break an antenna rule get diodes in the free rows next to their gates and
-# are routed again, in four rounds at most: with the lowered limits, two rounds on run
-# 032's partition (405 nets, then 31) still left 8 (run 033). fill comes after, so that
+# are routed again, in four rounds at most (run 034 needed four: 579, 44, 9, 0 nets).
+# inputs of SRAMs got theirs before global routing (flow/global_route.tcl). fill comes after, so that
 # the diodes have room and no routed cell moves (run 020: with the fill taken out and put
 # back around the repair, legalization moved 147 routed cells and the reroute stopped
 # with DRT-1231).

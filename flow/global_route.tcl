@@ -50,6 +50,83 @@ if {[llength $hardened_blocks]} {
   detailed_placement
 }
 
+# antenna diodes at SRAM inputs
+# an SRAM's LEF gives each input pin the metal that lies inside the macro behind it
+# (ANTENNAPARTIALMETALAREA, and the resulting ANTENNAMAXAREACAR: up to 82.4 on the
+# two-port macros' address pins). OpenROAD's antenna checker leaves that metal out, so a
+# net that the router holds just under the kit's cumulative limit of 200 reads up to
+# 200 + 82.4 in the deck (236.0 on BIST address bit 7 into u_ref_full1 in run 032). the
+# project accepts 220 in the stricter count, so every SRAM input whose internal ratio
+# exceeds 220 - 200 = 20 gets a diode beside its pin before routing; the diode joins the
+# net on the layer that reaches the pin, and the deck counts no ratio above it. other
+# nets keep the kit's limits (a level-wide lowered limit put 1,124 diodes on 579 nets in
+# run 034).
+set antenna_accepted_ratio 220.0
+proc sram_pin_ratios {} {
+  set ratio [dict create]
+  foreach sram $::srams {
+    set file [open $::sram_dir/lef/$sram.lef]
+    set pin ""
+    set found 0
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set pin $name
+      } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+        set pin ""
+      } elseif {$pin ne "" && [regexp {ANTENNAMAXAREACAR\s+([0-9.]+)} $line -> value]} {
+        incr found
+        if {![dict exists $ratio $sram $pin] || $value > [dict get $ratio $sram $pin]} {
+          dict set ratio $sram $pin $value
+        }
+      }
+    }
+    close $file
+    if {!$found} {
+      error "antenna: $sram.lef gives no ANTENNAMAXAREACAR"
+    }
+  }
+  return $ratio
+}
+proc kit_cumulative_limit {} {
+  set limit 0.0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} continue
+    set limit [expr {max($limit, [[$layer getDefaultAntennaRule] getCAR])}]
+  }
+  if {$limit <= 0} {
+    error "antenna: the technology gives no cumulative ratio limit"
+  }
+  return $limit
+}
+proc place_sram_diodes {master_name threshold} {
+  set ratio [sram_pin_ratios]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name ni $::srams} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getIoType] ne "INPUT"} continue
+      set pin [[$iterm getMTerm] getName]
+      if {![dict exists $ratio $name $pin] || [dict get $ratio $name $pin] <= $threshold} continue
+      set box [$iterm getBBox]
+      set diode [odb::dbInst_create $block $master "sram_diode_$count"]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr count
+    }
+  }
+  puts [format "sram antenna diodes: %d (internal ratio above %.1f)" $count $threshold]
+  return $count
+}
+if {[place_sram_diodes $antenna_diode [expr {$antenna_accepted_ratio - [kit_cumulative_limit]}]]} {
+  global_connect
+  detailed_placement
+}
+
 # routing layers
 # Metal2 is crowded by the cells' pins, so it keeps the most room free. the clock keeps
 # to the upper layers.
