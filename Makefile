@@ -86,8 +86,9 @@ signoff-top: signoff-core unadilla_me-final unadilla_me-abstract
 signoff-own: signoff-top
 	$(MAKE) handoff HANDOFF_RUN=$(or $(RUN),$(shell git rev-parse --short HEAD))
 	$(MAKE) flat-timing flat-timing-negative utilization flow-check-negative scan-shift scan-shift-negative
-	$(MAKE) antenna-strict antenna-strict-negative
 	$(MAKE) four-state four-state-negative power-cycle SIM_DESIGN=netlist
+	$(MAKE) antenna-strict-negative
+	$(MAKE) --jobs=3 --output-sync=target antenna-strict bench-bist-netlist bench-bist-netlist-negative
 
 # utilization over both routed levels, with the rest of the floorplan and scan targets
 utilization: me_core-final unadilla_me-final

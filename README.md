@@ -128,6 +128,7 @@ accepts up to 220 against the rule's 200, as those notes do.
 | `make scan-shift` | a pattern flushed through every chain of both routed netlists, with `vdd_me_req` asserted high throughout `test_mode` | `make scan-shift-negative`: two flops' scan inputs swapped |
 | `make four-state SIM_DESIGN=netlist` | four-state reset in Icarus: no control output unknown after reset | `make four-state-negative`: the `vdd_me_req` buffer left without input |
 | `make power-cycle SIM_DESIGN=netlist` | VDD_ME nets unknown while off, no port or always-on flop unknown, vectors equal to the model's after wake-up | a missing clamp, found on the RTL in run 013 |
+| `make bench-bist-netlist` | the bench's run `bist` on both routed netlists (zero delay, 100 ps on flop outputs) with the kit's SRAM and cell models: every BIST run reads pass and no flag through APB, and a monitor on each macro's BIST ports counts every word of all 13 SRAMs written and read | `make bench-bist-netlist-negative`: bit 17 of word 300 of `u_ref_full1` held at 0, which must read a fail on that macro's flag alone |
 | `make utilization` | all standard cells of both levels and the 13 SRAMs over the top's core, with the floorplan and scan targets | `make flow-check-negative`: a turned SRAM |
 
 `make ci` runs the model checks, `signoff run --only lock,design,bench,mutants,coverage`
