@@ -144,7 +144,8 @@ last landing's CI took 2,788 s with the parts in series. Side by side, from an e
 build folder, `make ci` passed in 1,313 s on a machine that was also running a flow and
 two antenna decks (load average 20 to 30); its critical path is the partition's
 synthesis (178 s idle) and global placement (648 s idle) followed by the early run, about
-16 minutes on an idle machine. The
+16 minutes on an idle machine. Continuous integration then passed at the landing of
+commit 294a62d in 1,081 s. The
 project's own simulations on the routed netlists are not in CI, since they need both
 levels routed (about 100 minutes on eight threads in run 024).
 
