@@ -17,7 +17,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # board load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the timing views are written without the driving cell, which would otherwise be
+# counted into every arc of the view.
+if {![info exists ::flow_timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

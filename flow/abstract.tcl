@@ -30,6 +30,51 @@ set file [open $views/${level}_$corner.mean w]
 puts $file [format "%.4f" $mean]
 close $file
 report_clock_latency -digits 3
+
+# write_timing_model picks each clock pin's clock tree paths by their latency with a
+# hardened block's own clock tree path added, but writes only the part in this level.
+# the arcs get the whole latency here, timed as write_timing_model times: underated.
+if {[llength $hardened_blocks]} {
+  unset_timing_derate
+  set latency {}
+  foreach clock [all_clocks] {
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -include_internal_latency -digits 5
+    set edge ""
+    foreach line [split [sta::redirect_string_end] \n] {
+      if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+        set edge [expr {$from eq $to ? $from : ""}]
+      } elseif {$edge ne "" && [regexp {^\s*(\S+)\s+(\S+) latency$} $line -> min max]} {
+        set pin [get_full_name [lindex [get_property $clock sources] 0]]
+        dict set latency $pin min_clock_tree_path $edge $min
+        dict set latency $pin max_clock_tree_path $edge $max
+      }
+    }
+  }
+  set file [open $views/${level}_$corner.lib]
+  set lines [split [read -nonewline $file] \n]
+  close $file
+  set pin ""
+  set type ""
+  set sense ""
+  set edge ""
+  set index 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {timing_sense : ([a-z_]+);} $line -> sense]} {
+    } elseif {[regexp {timing_type : ([a-z_]+);} $line -> type]} {
+    } elseif {[regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> edge]} {
+    } elseif {$edge ne "" && $sense eq "positive_unate" && [dict exists $latency $pin $type $edge]} {
+      lset lines $index [regsub {"[^"]*"} $line "\"[dict get $latency $pin $type $edge]\""]
+      set edge ""
+    }
+    incr index
+  }
+  set file [open $views/${level}_$corner.lib w]
+  puts $file [join $lines \n]
+  close $file
+}
 if {$corner ne "slow"} {
   exit
 }
