@@ -87,7 +87,7 @@ proc mean_arrival {clock} {
     }
   }
   lassign [dict get $reference $clock] pin time
-  lappend notes "# $clock reaches its registers [format %.4f $time] ns after its pin (at $pin, nearest their mean)"
+  lappend notes "# $clock reaches its registers [format %.4f $time] ns after the edge at the driving cell ahead of its pin (at $pin, nearest their mean)"
   lappend notes "# port delays count from it, taken late (x[dict get $derate late]) for -max and early (x[dict get $derate early]) for -min"
   return [list -clock $clock -reference_pin @$clock]
 }
