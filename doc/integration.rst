@@ -28,8 +28,12 @@ layout                 ``unadilla_me.gds``, ``me_core.gds``            the top's
 abstract               ``<level>.lef``                                 checked: every pin of the layout, obstructions
                                                                        over the block on Metal1 to Metal5, supply
                                                                        pins on TopMetal1 alone, nothing on TopMetal2
-timing                 ``<level>_slow.lib``, ``_typ.lib``,             each corner written in a session of its own
-                       ``_fast.lib``
+timing                 ``<level>_slow.lib``, ``_typ.lib``,             each corner written in a session of its own,
+                       ``_fast.lib``                                   without the board's driving cell; ``clk``'s
+                                                                       clock tree path is the whole insertion to
+                                                                       the level's registers, through the
+                                                                       partition's tree at the top, and is checked
+                                                                       to hold their mean arrival
 netlist                ``<level>.v``, ``<level>.pg.v``                 from ``6_final.odb``, ``.pg.v`` with supply
                                                                        pins; the top with ``me_core`` as one
                                                                        instance; cells without signal pins (fill)

@@ -44,7 +44,8 @@ handoff:
 	  cp $(HANDOFF_FLOW)/$$level/$$level.lef $(HANDOFF_DIR)/$$level.lef && \
 	  $(HANDOFF_PYTHON) flow/handoff.py lef $$level $(HANDOFF_DIR)/$$level.lef $(HANDOFF_FLOW)/$$level/6_final.def || exit 1; \
 	  for corner in slow typ fast; do \
-	    cp $(HANDOFF_FLOW)/$$level/$${level}_$$corner.lib $(HANDOFF_DIR)/$${level}_$$corner.lib || exit 1; \
+	    cp $(HANDOFF_FLOW)/$$level/$${level}_$$corner.lib $(HANDOFF_DIR)/$${level}_$$corner.lib && \
+	    $(HANDOFF_PYTHON) flow/handoff.py liberty $(HANDOFF_DIR)/$${level}_$$corner.lib $(HANDOFF_FLOW)/$$level/$${level}_$$corner.mean || exit 1; \
 	  done; \
 	done
 
@@ -109,6 +110,10 @@ handoff-negative:
 	$(call handoff_refuse,lef_pin,$(HANDOFF_PYTHON) flow/handoff.py lef unadilla_me $(HANDOFF_NEGATIVE)/pin.lef $(HANDOFF_DIR)/unadilla_me.def,pin clk is missing)
 	awk '/^    LAYER Metal3 ;$$/ { getline; next } { print }' $(HANDOFF_DIR)/unadilla_me.lef > $(HANDOFF_NEGATIVE)/obstruction.lef
 	$(call handoff_refuse,lef_obstruction,$(HANDOFF_PYTHON) flow/handoff.py lef unadilla_me $(HANDOFF_NEGATIVE)/obstruction.lef $(HANDOFF_DIR)/unadilla_me.def,no obstruction covers the block on Metal3)
+
+	awk '/^    pin\("clk"\)/ { clock = 1; print; next } /^    pin\(/ { clock = 0 } clock && /values\(/ { sub(/"[^"]*"/, "\"0.5\"") } { print }' \
+	  $(HANDOFF_DIR)/unadilla_me_slow.lib > $(HANDOFF_NEGATIVE)/arc.lib
+	$(call handoff_refuse,liberty_arc,$(HANDOFF_PYTHON) flow/handoff.py liberty $(HANDOFF_NEGATIVE)/arc.lib $(HANDOFF_FLOW)/unadilla_me/unadilla_me_slow.mean,does not hold the)
 
 	sed '/^SCANCHAINS /,/^END SCANCHAINS/d' $(HANDOFF_DIR)/unadilla_me.def > $(HANDOFF_NEGATIVE)/unchained.def
 	$(call handoff_refuse,def_scanchains,$(HANDOFF_PYTHON) flow/handoff.py def $(HANDOFF_NEGATIVE)/unchained.def,has no SCANCHAINS section)

@@ -217,6 +217,50 @@ def lef(arguments):
           f"on {arguments.strap_layer}, obstructions on {arguments.obstruction_layers}, nothing on {arguments.free_layer}")
 
 
+def liberty(arguments):
+    if not readable(arguments.lib):
+        fail("liberty", [f"missing or empty {arguments.lib}"])
+    if not readable(arguments.mean):
+        fail("liberty", [f"missing or empty {arguments.mean}"])
+    mean = float(open(arguments.mean).read().split()[0])
+    arcs = {}
+    pin = None
+    kind = None
+    edge = None
+    for line in open(arguments.lib):
+        match = re.match(r'^\s*pin\("?([^")]+)"?\)', line)
+        if match:
+            pin = match.group(1)
+            kind = None
+            continue
+        match = re.search(r"timing_type\s*:\s*(\w+)\s*;", line)
+        if match:
+            kind = match.group(1)
+            continue
+        match = re.match(r"^\s*cell_(rise|fall)\(scalar\)", line)
+        if match:
+            edge = match.group(1)
+            continue
+        match = re.search(r'values\("([-0-9.eE]+)"\)', line)
+        if match and pin == arguments.clock and kind in ("min_clock_tree_path", "max_clock_tree_path") and edge:
+            arcs[(kind, edge)] = float(match.group(1))
+            edge = None
+    problems = []
+    for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+        if (kind, "rise") not in arcs:
+            problems.append(f"{arguments.lib} gives {arguments.clock} no {kind} rise arc")
+    if not problems:
+        low = arcs[("min_clock_tree_path", "rise")]
+        high = arcs[("max_clock_tree_path", "rise")]
+        if not low <= mean <= high:
+            problems.append(f"the clock tree path of {arguments.clock} ({low:.3f} to {high:.3f} ns) does not hold "
+                            f"the registers' mean arrival of {mean:.3f} ns ({arguments.mean})")
+    if problems:
+        fail("liberty", problems)
+    print(f"handoff liberty: {arguments.lib}: {arguments.clock} clock tree path {low:.3f} to {high:.3f} ns, "
+          f"registers' mean arrival {mean:.3f} ns")
+
+
 def scanchains(arguments):
     if not readable(arguments.def_file):
         fail("def", [f"missing or empty {arguments.def_file}"])
@@ -335,6 +379,12 @@ def main():
     command.add_argument("--free-layer", default="TopMetal2")
     command.add_argument("--obstruction-layers", default="Metal1 Metal2 Metal3 Metal4 Metal5")
     command.set_defaults(check=lef)
+
+    command = commands.add_parser("liberty")
+    command.add_argument("lib")
+    command.add_argument("mean")
+    command.add_argument("--clock", default="clk")
+    command.set_defaults(check=liberty)
 
     command = commands.add_parser("def")
     command.add_argument("def_file")
