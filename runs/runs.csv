@@ -106,3 +106,7 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 034,me_core,1c9ed15,global route with repairs (87 overflowing edges),,,,-0.368,-1.685,0.100,87,,034-clean-run.rst
 034,me_core,6c92afc,"detailed route with four antenna rounds against the lowered limits (1,124 diodes; 46 nets over 8 loads)",,,,-0.733,-5.575,-0.030,,0,034-clean-run.rst
 034,me_core,463216c,ECO round 0 extraction (57 electrical misses),,,,-0.874,,-0.076,,0,034-clean-run.rst
+035,me_core,e070eb2,"trial of diodes at SRAM inputs on run 032's partition after its ECO (976 diodes; stricter count 200.5 against 220)",,,,,,,,0,035-sram-pin-diodes.rst
+035,me_core,1c9ed15,global route with repairs and 976 diodes at SRAM inputs (42 overflowing edges),,,,-0.057,-0.254,0.087,42,,035-sram-pin-diodes.rst
+035,me_core,1c9ed15,"detailed route, one antenna round (3 diodes)",,,,-0.261,-1.418,0.043,,0,035-sram-pin-diodes.rst
+035,me_core,1c9ed15,ECO round 0 extraction (17 electrical misses),,,,-0.724,,-0.013,,0,035-sram-pin-diodes.rst
