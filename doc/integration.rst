@@ -509,18 +509,23 @@ views and RTL        Run 032 was built before the change to the BIST's expected 
                      RTL in ``me_bist``. The next completed run brings them together.
 antenna              A stricter count of the kit's antenna deck, which gives no credit to a diode
                      joined only through a higher metal, reads 236.0 on the net of BIST address bit 7
-                     into ``u_ref_full1`` and 200.5 on a net into ``u_mv0``, against 220 (run 032).
-                     The sign-off's own antenna check passes. The first net is listed as pending and
-                     has not been repaired.
+                     into ``u_ref_full1`` in run 032, against 220. The flow now places a diode beside
+                     every SRAM input that hides a ratio over 20 inside the macro. On run 032's
+                     partition so repaired the count passes at 200.5 (run 035). The sign-off's own
+                     antenna check passes either way.
 top's timing         The top's sign-off times ``me_core`` through its Liberty views. Flat timing of
                      both levels with their extracted parasitics met every mode and corner, with
                      +0.064 ns of setup and +0.025 ns of hold (run 032), but it is the project's own
                      check and not part of the sign-off.
-clock tree arc       The top's timing view gives ``clk`` a clock tree path of 1.047 ns at the slow
-                     corner, 0.671 ns at the typical and 0.451 ns at the fast one (run 032), which is
-                     not the registers' arrival of Clock insertion. The arc has not been traced to the
-                     point that it measures, so the chip is to balance its tree to the figures of
-                     Clock insertion and not to the view's arc.
+clock tree arc       Run 032's top view gives ``clk`` a clock tree path of 1.047 ns at the slow corner,
+                     the arrival at ``u_core/clk`` without the partition's own insertion, and the
+                     board's driving cell counted into every arc. The flow now writes the whole
+                     insertion into the arcs and leaves the driving cell out, and ``make handoff``
+                     checks that each view's arcs hold the registers' mean arrival, which run 032's
+                     top views fail. The views of the next completed run carry the corrected arcs.
+                     The flat timing figures of Clock insertion for the top's ``clk`` were taken on
+                     an earlier top netlist than the one that run 032 signed off. On run 032's own
+                     files the same script reads 3.551 ns at the slow corner.
 power                The power of Supplies is given at the typical corner only, from the activity of
                      the bench's workload run without cell delays, so glitch power is left out.
 IR drop              The analysis is static, at the typical corner's power, with each crossing an
