@@ -64,4 +64,32 @@ window's register ``u_search/u_window/_29431_`` into lane row 0, through a
 ``sg13g2_nor2_2`` that drives 0.177 pF with a slew of 1.15 ns. Round 1's timing repair
 took it to -0.250 ns and ended at the vector-field read into ``u_search/u_candidates``
 (``_1502_`` to ``_1506_``), which the ECO's clock delay then closed with 14 buffers on
-five registers.
+five registers. The rounds read, at their extractions::
+
+    round 0   missed 17   setup -0.724 ns   hold -0.013 ns
+    round 1   missed  1   setup +0.003 ns   hold +0.076 ns   (1,835 cells, 4,299 nets routed again)
+    round 2   met         setup +0.053 ns   hold +0.076 ns   (40 cells, 116 nets)
+
+Round 1's one miss was an electrical limit at ``u_search/u_window/fanout48853/X``.
+Round 2's ``repair_design``, past seven nets that stopped it with RSZ-0074, found one slew,
+one fanout and five capacitance violations and inserted 2 buffers in 7 nets, and round
+2's extraction read no electrical miss. Round 2 also gave 11 lane-row registers whose
+setup was under 0.05 ns a clock delay buffer each. No ``u_bist``
+endpoint was among the ECO's timing repairs, which run 032 had needed for
+``u_bist/_3661_``. Over both rounds, nine nets (two in ``u_bist``, seven in the search
+window and vector field) stopped ``repair_design`` with RSZ-0074 and were kept as they
+were. The ECO took 5,938 s
+against run 034's unfinished two rounds.
+
+The top and the views
+---------------------
+
+The final stage and the views of ``me_core`` followed (80 s, GDS 32 s, about 100 s
+each view), and the top's flow ran beside the partition's sign-off: global placement
+63 s, clock tree 178 s, detailed routing 202 s, GDS 51 s, each view under 10 s. Every
+view of both levels passes the hand-off's check on the clock tree path arcs (commit
+adb36f7), the top's now with the partition's insertion in them::
+
+    me_core_slow.lib       clk clock tree path 2.185 to 2.779 ns, registers' mean arrival 2.395 ns
+    unadilla_me_slow.lib   clk clock tree path 2.982 to 3.584 ns, registers' mean arrival 3.288 ns
+    unadilla_me_fast.lib   clk clock tree path 1.358 to 1.665 ns, registers' mean arrival 1.478 ns
