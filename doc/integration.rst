@@ -511,8 +511,8 @@ antenna              A stricter count of the kit's antenna deck, which gives no 
                      joined only through a higher metal, reads 236.0 on the net of BIST address bit 7
                      into ``u_ref_full1`` in run 032, against 220. The flow now places a diode beside
                      every SRAM input that hides a ratio over 20 inside the macro. On run 032's
-                     partition so repaired the count passes at 200.5 (run 035). The sign-off's own
-                     antenna check passes either way.
+                     partition so repaired the count passes at 200.5, and on run 035's top GDS at
+                     201.7. The sign-off's own antenna check passes either way.
 top's timing         The top's sign-off times ``me_core`` through its Liberty views. Flat timing of
                      both levels with their extracted parasitics met every mode and corner, with
                      +0.064 ns of setup and +0.025 ns of hold (run 032), but it is the project's own

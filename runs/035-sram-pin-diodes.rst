@@ -93,3 +93,17 @@ adb36f7), the top's now with the partition's insertion in them::
     me_core_slow.lib       clk clock tree path 2.185 to 2.779 ns, registers' mean arrival 2.395 ns
     unadilla_me_slow.lib   clk clock tree path 2.982 to 3.584 ns, registers' mean arrival 3.288 ns
     unadilla_me_fast.lib   clk clock tree path 1.358 to 1.665 ns, registers' mean arrival 1.478 ns
+
+The stricter antenna count (``make antenna-strict``) on the top's GDS, with the partition
+merged, passes::
+
+    Ant.b_Metal2       worst    200.6 in me_core
+    Ant.b_Metal3       worst    201.6 in me_core
+    Ant.b_Metal4       worst    201.7 in me_core
+    antenna: pass, highest cumulative ratio 201.7, limit 220
+
+against run 032's 236.0. The pending row of this check is removed.
+
+The partition's sign-off was still running when this record was written. Its timing had
+passed with setup +0.0535 ns at the slow corner and hold +0.0759 ns at the fast corner,
+within 1 ps of the ECO's last extraction, and its LVS, IR, mutants and coverage had passed.

@@ -111,3 +111,4 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 035,me_core,1c9ed15,"detailed route, one antenna round (3 diodes)",,,,-0.261,-1.418,0.043,,0,035-sram-pin-diodes.rst
 035,me_core,1c9ed15,ECO round 0 extraction (17 electrical misses),,,,-0.724,,-0.013,,0,035-sram-pin-diodes.rst
 035,me_core,1c9ed15,"ECO, two rounds (25 clock delay buffers on 16 registers; no u_bist endpoint)",,,,0.053,,0.076,,0,035-sram-pin-diodes.rst
+035,unadilla_me,1c9ed15,"stricter antenna count on the top GDS with me_core merged (201.7 against 220)",,,,,,,,0,035-sram-pin-diodes.rst

@@ -29,17 +29,17 @@ carried over from earlier runs, and it left two faults, which run 033
 - The stricter antenna count (`make antenna-strict`) read 236.0 on a net into
   `u_ref_full1` (limit 220). The router leaves a macro pin's own metal out of its count,
   so the partition's flow now places a diode beside every SRAM input that hides a ratio
-  over 20 inside the macro, before global routing (commit e2b3d90). On run 032's
-  partition so repaired the count passes at 200.5. The check stands in
-  `signoff/pending` until it passes on the clean run.
+  over 20 inside the macro, before global routing (commit e2b3d90). On run 035's
+  top GDS the count passes at 201.7, and `signoff/pending` is empty.
 
 Run 034 (`runs/034-clean-run.rst`) rebuilt both levels from an empty build folder, and
 run 035 (`runs/035-sram-pin-diodes.rst`) continues it in the same build folder from
 global routing, where the antenna change enters. Its partition routed with one antenna
 round (3 diodes), its ECO met in two rounds, and the partition's sign-off reads setup
-+0.0535 ns at the slow corner and hold +0.0759 ns at the fast corner, with its remaining
-checks (DRC, LVS, power and others) still running. The top's flow and views are built.
-The top's sign-off and the own scripts follow. Until they have passed, the figures below
++0.0535 ns at the slow corner and hold +0.0759 ns at the fast corner, with DRC and the
+gate-level runs still running when this was written (LVS, IR, mutants and the rest passed). The top's flow and views are built,
+and the stricter antenna count passes on the top's GDS (201.7 at most, limit 220). The
+partition's remaining checks, the top's sign-off and the other own scripts follow. Until they have passed, the figures below
 are run 032's, on the RTL before the BIST change.
 
 ## Targets and measured results
