@@ -130,11 +130,12 @@ def frames(size, owners, **settings):
     return result
 
 
+# textured everywhere, so that every block's search works on busy codes
 def case_workload():
-    vectors = [(3, -2), (5, -1), (2, 3)]
-    scene = Scene(Pan(11, 48, 128, vectors, flat=(30, 20, 24)))
-    scene.sprites.append((Pan(12, 48, 128, [(-9, 5), (-11, 4), (-8, 6)]), (60, 26), 15))
-    return scene, frames((8, 3), ["cR", "c", "c"])
+    vectors = [(3, -2), (5, -1), (2, 3), (-4, 2), (6, -3)]
+    scene = Scene(Pan(11, 64, 160, vectors))
+    scene.sprites.append((Pan(12, 64, 160, [(-9, 5), (-11, 4), (-8, 6), (-10, -3), (-7, 5)]), (80, 34), 15))
+    return scene, frames((10, 4), ["cR", "c", "c", "c", "c"])
 
 
 def case_reset_clk():
@@ -144,9 +145,16 @@ def case_reset_clk():
     return scene, sequence
 
 
+# the edge stage's small frames between frames 2 and 3 each end with the frame done that the
+# bench's presetn sweep places presetn after, for three pclk phases of seven frames
+EVENT_FRAMES = 21
+
+
 def case_reset_apb():
-    scene = Scene(Pan(31, 32, 64, [(2, 1), (-3, 4), (6, -2), (-1, -5)]))
-    return scene, frames((4, 2), ["cR", "c", "e", "cR"], threshold=6, flash_cost=12, flash_luma=3)
+    scene = Scene(Pan(31, 32, 64, [(2, 1), (-3, 4), (6, -2)] + [(0, 0)] * EVENT_FRAMES + [(-1, -5)]))
+    settings = {"threshold": 6, "flash_cost": 12, "flash_luma": 3}
+    return scene, (frames((4, 2), ["cR", "c", "e"], **settings) + frames((2, 2), ["e"] * EVENT_FRAMES) +
+                   frames((4, 2), ["cR"], **settings))
 
 
 def case_backpressure():
@@ -223,9 +231,10 @@ def case_candidates_far():
     return scene, frames((6, 2), ["cR", "c", "c"])
 
 
+# the narrow frames after the first three have a row start every second and fourth block
 def case_edges():
-    scene = Scene(Pan(121, 48, 80, [(2, -1), (-24, -16), (24, 16)]))
-    return scene, frames((5, 3), ["cR", "c", "c"])
+    scene = Scene(Pan(121, 48, 80, [(2, -1), (-24, -16), (24, 16), (-20, 12), (16, -8)]))
+    return scene, frames((5, 3), ["cR", "c", "c"]) + frames((2, 3), ["cR"]) + frames((4, 3), ["cR"])
 
 
 CASE_TABLE = {
@@ -315,7 +324,7 @@ def hex_text(words):
     return "".join(f"{int(word) & 0xFFFFFFFF:08x}\n" for word in words)
 
 
-RULE = "  ".join("=" * width for width in (20, 10, 8, 8, 8, 24))
+RULE = "  ".join("=" * width for width in (20, 14, 8, 8, 8, 24))
 
 
 def readme(rows):
@@ -353,12 +362,18 @@ def readme(rows):
         "edge stage owns. ``R`` marks a restart, ``D`` a dropped temporal candidate and",
         "``F`` a frame flagged as a flash.",
         "",
+        "The ``workload`` pictures are textured everywhere, with no flat area, so that",
+        "every block of its five frames is a full search on busy codes. The 2x2 frames",
+        "of ``reset_apb`` go to the edge stage and only end in a frame done, one for",
+        "each ``presetn`` of the bench's sweep. The last two frames of ``edges`` are 2",
+        "and 4 blocks wide, so that row starts come every second and fourth block.",
+        "",
         RULE,
-        f"{'case':<20}  {'blocks':<10}  {'ref':<8}  {'tile':<8}  {'vectors':<8}  frames",
+        f"{'case':<20}  {'blocks':<14}  {'ref':<8}  {'tile':<8}  {'vectors':<8}  frames",
         RULE,
     ]
     for name, blocks, ref, tile, vectors, marks in rows:
-        lines.append(f"{'``' + name + '``':<20}  {blocks:<10}  {ref:<8}  {tile:<8}  {vectors:<8}  {marks}")
+        lines.append(f"{'``' + name + '``':<20}  {blocks:<14}  {ref:<8}  {tile:<8}  {vectors:<8}  {marks}")
     lines.append(RULE)
     return "\n".join(lines) + "\n"
 

@@ -8,7 +8,7 @@ module unadilla_me_tb;
   localparam int TILE_WORDS = 144;
   localparam int COLUMN_WORDS = 14;
   localparam int VECTORS_OWED_MAX = 3;
-  localparam int FRAMES_MAX = 16;
+  localparam int FRAMES_MAX = 32;
   localparam int WORDS_MAX = 1 << 18;
   localparam int ERROR_LIMIT = 20;
   localparam int CONFIG_SETTLE_CYCLES = 64;
@@ -17,6 +17,17 @@ module unadilla_me_tb;
   // the select forms the fine pass's keys in the cycle 215 after the last word at the pins.
   localparam int FINE_FORM_CYCLES = 215;
   localparam int READY_HOLD_CYCLES = VECTOR_LATENCY + 300;
+  localparam int PCLK_PERIOD_PS = 20000;
+  // presetn sweeps of the run reset_apb: reads from two cycles before the release to four after
+  // it, and presetn placed after a counted frame done at these offsets for each pclk phase. the
+  // phases are picked to put the clk edge after the counting edge at different distances from it.
+  localparam int APB_RESET_CYCLES = 4;
+  localparam int EVENT_PHASES = 3;
+  localparam int EVENT_PHASE_PS [EVENT_PHASES] = '{0, 8000, 9800};
+  localparam int EVENT_OFFSETS = 6;
+  localparam int EVENT_OFFSET_FIRST_PS = 500;
+  localparam int EVENT_OFFSET_STEP_PS = 1500;
+  localparam int EVENT_FRAMES = EVENT_PHASES * (EVENT_OFFSETS + 1);
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
@@ -139,9 +150,19 @@ module unadilla_me_tb;
     end
   end
 
+  // a sweep against the clk phase can ask for a rising pclk edge at a set time. the low phase
+  // before it is stretched to between 10 and 30 ns, which an asynchronous APB clock allows.
+  longint pclk_rise_request_ps = -1;
+
   initial begin
     #3700;
-    forever #10000 pclk = ~pclk;
+    forever begin
+      #10000 pclk = ~pclk;
+      if (!pclk && pclk_rise_request_ps - longint'($time) >= 10000 && pclk_rise_request_ps - longint'($time) < 30000) begin
+        #(pclk_rise_request_ps - longint'($time) - 10000);
+        pclk_rise_request_ps = -1;
+      end
+    end
   end
 
   initial begin
@@ -180,6 +201,8 @@ module unadilla_me_tb;
   logic latency_checked = 1'b1;
   logic latency_figures = 1'b1;
   logic block_figure = 1'b0;
+  logic block_spacing_checked = 1'b0;
+  logic steady_figures = 1'b0;
   logic frame_count_checked = 1'b1;
   // BIST done is owed in IRQ_STATUS at the end of the run
   logic bist_expected = 1'b0;
@@ -217,6 +240,8 @@ module unadilla_me_tb;
   logic strobe_seen [FRAMES_MAX];
   logic ref_rule_reported [FRAMES_MAX];
   int tiles_taken [FRAMES_MAX];
+  longint first_block_ps [FRAMES_MAX];
+  longint last_block_ps [FRAMES_MAX];
   int tile_words_taken [FRAMES_MAX];
   int vectors_taken [FRAMES_MAX];
   int tile_total = 0;
@@ -415,8 +440,10 @@ module unadilla_me_tb;
     case (test_name)
       "workload": begin
         gap_one_in = 0;
+        block_spacing_checked = 1'b1;
         block_figure = 1'b1;
-        expected_owners = "cR c c";
+        steady_figures = 1'b1;
+        expected_owners = "cR c c c c";
       end
       "reset_clk": begin
         frame_count_checked = 1'b0;
@@ -429,7 +456,9 @@ module unadilla_me_tb;
         frame_count_checked = 1'b0;
         expected_rises = 2;
         expected_falls = 1;
-        expected_owners = "cR c e cR";
+        expected_owners = "cR c e";
+        for (int f = 0; f < EVENT_FRAMES; f++) expected_owners = {expected_owners, " e"};
+        expected_owners = {expected_owners, " cR"};
       end
       "backpressure": begin
         stall_run = 1'b1;
@@ -459,7 +488,8 @@ module unadilla_me_tb;
       "candidates_far": expected_owners = "cR c c";
       "edges": begin
         gap_one_in = 0;
-        expected_owners = "cR c c";
+        block_spacing_checked = 1'b1;
+        expected_owners = "cR c c cR cR";
       end
       default: begin
         fail($sformatf("unknown run '%s'", test_name));
@@ -535,9 +565,15 @@ module unadilla_me_tb;
       latency_samples++;
     end
 
-    if (previous_vector_known && previous_vector.frame == entry.frame && previous_vector.block + 1 == entry.block &&
-        previous_vector.block / frame_wide[entry.frame] == entry.block / frame_wide[entry.frame]) begin
-      if (cycle - previous_vector_cycle > TILE_SPACING) block_interval_slow++;
+    if (previous_vector_known && previous_vector.frame == entry.frame && previous_vector.block + 1 == entry.block) begin
+      if (cycle - previous_vector_cycle > TILE_SPACING) begin
+        block_interval_slow++;
+        if (block_spacing_checked) begin
+          $display("NOTE frame %0d block %0d (row %0d, column %0d) vector %0d cycles after the previous block's", entry.frame,
+                   entry.block, entry.block / frame_wide[entry.frame], entry.block % frame_wide[entry.frame],
+                   cycle - previous_vector_cycle);
+        end
+      end
       if (block_interval_samples == 0 || cycle - previous_vector_cycle > block_interval_max) begin
         block_interval_max = cycle - previous_vector_cycle;
         block_interval_worst = entry;
@@ -607,7 +643,9 @@ module unadilla_me_tb;
     owed_vectors.push_back(entry);
     tiles_taken[f]++;
     tile_total++;
+    if (b == 0) first_block_ps[f] = $time;
     if (b == blocks(f) - 1) begin
+      last_block_ps[f] = $time;
       strobe_entry.frame = f;
       strobe_entry.cycle = cycle;
       owed_strobes.push_back(strobe_entry);
@@ -862,6 +900,10 @@ module unadilla_me_tb;
 
   int falls_at_last_read = 0;
 
+  longint irq_rise_ps = -1;
+
+  always @(posedge irq) irq_rise_ps = $time;
+
   task automatic read_status(output logic [31:0] status);
     logic [1:0] state;
     int step;
@@ -1073,6 +1115,166 @@ module unadilla_me_tb;
     apb_expect(ADDRESS_FLASH, FLASH_RESET, 32'hFFFF, "FLASH after presetn");
   endtask
 
+  // presetn returns the registers to their reset values
+  task automatic forget_apb_registers();
+    written_size = FRAME_SIZE_RESET;
+    written_threshold = THRESHOLD_RESET;
+    written_flash = FLASH_RESET;
+    flash_since_apb_reset = 1'b0;
+    observed_power = -1;
+  endtask
+
+  // a read whose setup comes start pclk cycles after the release of presetn, or before it
+  // while presetn is asserted when start is negative
+  task automatic read_across_apb_reset(input logic [11:0] address, input int start, output logic [31:0] data);
+    logic error;
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    fork
+      begin
+        repeat (APB_RESET_CYCLES) @(negedge pclk);
+        presetn = 1'b1;
+      end
+      begin
+        repeat (APB_RESET_CYCLES + start) @(negedge pclk);
+        apb_transfer(1'b0, address, 32'h0, data, error);
+        if (error) fail($sformatf("pslverr on the read of 0x%03h started %0d pclk cycles from the release of presetn", address, start));
+      end
+    join
+    forget_apb_registers();
+  endtask
+
+  // the core finishes frame 1 in SLEEP after presetn, so STATUS holds SLEEP, vdd_me_good and the
+  // core owning the tile stream while every read is made
+  task automatic sweep_status_reads();
+    logic [31:0] status_expected;
+    logic [31:0] flags_expected;
+    logic [31:0] data;
+    string status_misses;
+    string flags_misses;
+
+    scenario_step = "reading STATUS and BIST_FAIL across presetn";
+    apb_read(ADDRESS_STATUS, status_expected);
+    apb_read(ADDRESS_BIST_FAIL, flags_expected);
+    if (status_expected !== 32'h0000_0047) begin
+      fail($sformatf("STATUS %08h before the reads across presetn, expected 00000047", status_expected));
+    end
+    status_misses = "";
+    flags_misses = "";
+    for (int start = -2; start <= 4; start++) begin
+      read_across_apb_reset(ADDRESS_STATUS, start, data);
+      if (data !== status_expected) status_misses = {status_misses, $sformatf(" %0d:%08h", start, data)};
+      read_across_apb_reset(ADDRESS_BIST_FAIL, start, data);
+      if (data !== flags_expected) flags_misses = {flags_misses, $sformatf(" %0d:%08h", start, data)};
+    end
+    if (status_misses != "") begin
+      fail($sformatf("STATUS reads started at pclk cycles from the release of presetn (cycle:value)%s, expected %08h",
+                     status_misses, status_expected));
+    end
+    if (flags_misses != "") begin
+      fail($sformatf("BIST_FAIL reads started at pclk cycles from the release of presetn (cycle:value)%s, expected %08h",
+                     flags_misses, flags_expected));
+    end
+    power_trace = {power_trace, " presetn x14 |"};
+    apb_expect(ADDRESS_STATUS, status_expected, 32'hFFFF_FFFF, "STATUS after the reads across presetn");
+    apb_write(ADDRESS_IRQ_ENABLE, 32'hF);
+  endtask
+
+  // irq is a flop fed by the enabled IRQ_STATUS bits, so a frame done is counted at the latest on
+  // the pclk edge before irq rises. pclk is given a fixed phase against the clk edge of the
+  // frame's last tile word, so that every frame of a phase sees the same edges. the first frame
+  // of a phase asserts presetn once irq is high and gives the time of its rise, and each further
+  // frame asserts it one offset after the pclk edge before that rise, when the count is made
+  // but irq has not yet risen.
+  task automatic sweep_counted_events(input int first);
+    int f;
+    longint period_ps;
+    longint edge_ps;
+    longint clk_after_ps;
+    longint offset_ps;
+    longint target_ps;
+    longint start;
+    logic [31:0] unused;
+    logic [31:0] count;
+    logic [31:0] flags;
+    logic error;
+    string label;
+
+    period_ps = clk_low_ps + clk_high_ps;
+    edge_ps = 0;
+    clk_after_ps = 0;
+    gaps_held = 1'b1;
+    wait_frame_closed(first - 1);
+    wait_clk(CONFIG_SETTLE_CYCLES);
+    apb_write(ADDRESS_IRQ_STATUS, 32'hF);
+    apb_expect(ADDRESS_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS cleared before the presetn sweep");
+    repeat (2) @(negedge pclk);
+    if (irq) fail("irq high with IRQ_STATUS cleared before the presetn sweep");
+
+    f = first;
+    for (int phase = 0; phase < EVENT_PHASES; phase++) begin
+      for (int step = -1; step < EVENT_OFFSETS; step++) begin
+        release_frame(f);
+        wait_tiles(f, blocks(f));
+        scenario_step = $sformatf("placing presetn after the frame done of frame %0d", f);
+        pclk_rise_request_ps = last_block_ps[f] + (STATUS_LATENCY - 50) * period_ps + EVENT_PHASE_PS[phase];
+
+        if (step < 0) begin
+          start = cycle;
+          while (irq_rise_ps < last_block_ps[f]) begin
+            @(posedge clk);
+            if (cycle - start > STATUS_LATENCY + 200) begin
+              fail($sformatf("irq did not rise after the frame done of frame %0d", f));
+              finish_run();
+            end
+          end
+          edge_ps = irq_rise_ps - PCLK_PERIOD_PS - last_block_ps[f];
+          clk_after_ps = (period_ps - edge_ps % period_ps) % period_ps;
+          $display("NOTE presetn sweep phase %0d ps: irq rises %0d ps after the last tile word, the clk edge after the pclk edge before it comes %0d ps later",
+                   EVENT_PHASE_PS[phase], edge_ps + PCLK_PERIOD_PS, clk_after_ps);
+          label = $sformatf("frame %0d, presetn after irq rose", f);
+        end
+        else begin
+          offset_ps = EVENT_OFFSET_FIRST_PS + step * EVENT_OFFSET_STEP_PS;
+          label = $sformatf("frame %0d, presetn %0d ps after the pclk edge before irq's rise, clk edge %0d ps after that edge",
+                            f, offset_ps, clk_after_ps);
+          target_ps = last_block_ps[f] + edge_ps + offset_ps;
+          if (target_ps <= longint'($time)) begin
+            fail($sformatf("%s: the time for presetn has passed", label));
+            finish_run();
+          end
+          #(target_ps - longint'($time));
+          if (irq || irq_rise_ps > last_block_ps[f] || !strobe_seen[f]) begin
+            fail($sformatf("%s: irq rose before presetn, or no stat_frame_done came (seen %b)", label, strobe_seen[f]));
+          end
+        end
+        presetn = 1'b0;
+        if (pclk_rise_request_ps >= 0) fail($sformatf("%s: pclk was not given its phase", label));
+
+        repeat (3) @(negedge pclk);
+        presetn = 1'b1;
+        apb_transfer(1'b1, ADDRESS_IRQ_ENABLE, 32'hF, unused, error);
+        if (error) fail("pslverr on the write in the first cycle after presetn");
+        forget_apb_registers();
+        repeat (12) @(negedge pclk);
+        apb_read(ADDRESS_FRAME_COUNT, count);
+        apb_read(ADDRESS_IRQ_STATUS, flags);
+        if (count[15:0] != 16'h0 || flags[3:0] != 4'h0 || irq) begin
+          fail($sformatf("%s: FRAME_COUNT %0d, IRQ_STATUS %h and irq %b after the release, with no frame done since",
+                         label, count[15:0], flags[3:0], irq));
+        end
+
+        // a repeated event is cleared, so that the next frame starts from a quiet irq
+        apb_write(ADDRESS_IRQ_STATUS, 32'hF);
+        repeat (2) @(negedge pclk);
+        f++;
+      end
+    end
+    power_trace = {power_trace, $sformatf(" | presetn x%0d |", EVENT_FRAMES)};
+    gaps_held = 1'b0;
+  endtask
+
   task automatic check_bist_result(input logic [31:0] status);
     logic [31:0] flags;
 
@@ -1220,9 +1422,11 @@ module unadilla_me_tb;
         release_frame(1);
         wait_tiles(1, 4);
         pulse_apb_reset();
+        sweep_status_reads();
         // the edge stage needs the frame size of frame 2, so it is written before frame 2
         release_frame(2);
         wait_power(POWER_OFF, POWER_WAIT_CYCLES);
+        sweep_counted_events(3);
         apb_write(ADDRESS_CONTROL, 32'h1);
         wait_power(POWER_ON, POWER_WAIT_CYCLES);
         release_all_frames();
@@ -1354,17 +1558,32 @@ module unadilla_me_tb;
         $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
       end
     end
-    if (block_figure) begin
+    if (block_spacing_checked) begin
       if (block_interval_samples == 0) begin
-        fail("no vector interval within a block row measured");
+        fail("no interval between the vectors of consecutive blocks measured");
       end
       else begin
-        $display("FIGURE block_cycles %0d", block_interval_max);
+        if (block_figure) $display("FIGURE block_cycles %0d", block_interval_max);
+        else $display("NOTE block_cycles %0d over %0d intervals", block_interval_max, block_interval_samples);
         if (block_interval_max > TILE_SPACING) begin
           fail($sformatf("block_cycles %0d over %0d, before frame %0d block %0d (%0d of %0d intervals over)",
                          block_interval_max, TILE_SPACING, block_interval_worst.frame, block_interval_worst.block,
                          block_interval_slow, block_interval_samples));
         end
+      end
+    end
+
+    // the window runs from the first block of frame 0 to that of the last frame, whole frame
+    // periods of full-rate traffic, so that it leaves out the wake before and the drain after
+    if (steady_figures) begin
+      if (frame_count < 3 || first_block_ps[0] < 0 || first_block_ps[frame_count - 1] < 0) begin
+        fail("no steady window of at least two frames");
+      end
+      else begin
+        $display("NOTE steady window: frames 0 to %0d, %0d ns", frame_count - 2,
+                 (first_block_ps[frame_count - 1] - first_block_ps[0]) / 1000);
+        $display("FIGURE steady_begin_ns %0d", (first_block_ps[0] + 999) / 1000);
+        $display("FIGURE steady_end_ns %0d", first_block_ps[frame_count - 1] / 1000);
       end
     end
   endtask
@@ -1377,6 +1596,8 @@ module unadilla_me_tb;
       strobe_seen[f] = 1'b0;
       ref_rule_reported[f] = 1'b0;
       tiles_taken[f] = 0;
+      first_block_ps[f] = -1;
+      last_block_ps[f] = -1;
       tile_words_taken[f] = 0;
       vectors_taken[f] = 0;
     end
