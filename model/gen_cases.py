@@ -210,6 +210,18 @@ def case_power():
     return scene, frames((3, 2), ["e", "cR", "c", "e", "cR"], threshold=3)
 
 
+# the power case's frames, then six frames that presetn cuts between their two starts, three
+# frames whose tiles run ahead of their reference in OFF with a fourth in ON, and 21 frames that
+# start around the ON entry, each after a wake
+def case_power_owners():
+    steps = [(3, 3), (-4, 2), (5, -3), (1, 1), (-6, -2)]
+    steps += [((5 * k) % 11 - 5, (3 * k) % 7 - 3) for k in range(31)]
+    scene = Scene(Pan(92, 32, 48, steps))
+    sequence = frames((3, 2), ["e", "cR", "c", "e", "cR"], threshold=3)
+    sequence += frames((2, 2), ["cR"] * 6 + ["e", "e", "e", "cR"] + ["cR"] * 21)
+    return scene, sequence
+
+
 def case_bist():
     scene = Scene(Pan(101, 32, 48, [(4, -4), (-3, 6), (7, 2)]))
     return scene, frames((3, 2), ["cR", "cR", "c"], threshold=5)
@@ -238,6 +250,7 @@ CASE_TABLE = {
     "geometry_tall": case_geometry_tall,
     "flash": case_flash,
     "power": case_power,
+    "power_owners": case_power_owners,
     "bist": case_bist,
     "candidates_far": case_candidates_far,
     "edges": case_edges,
@@ -352,6 +365,13 @@ def readme(rows):
         "In the frames column, ``c`` is a frame that the core owns and ``e`` one that the",
         "edge stage owns. ``R`` marks a restart, ``D`` a dropped temporal candidate and",
         "``F`` a frame flagged as a flash.",
+        "",
+        "The bench's run of each name plays that case, apart from the run ``power``,",
+        "which plays ``power_owners``. The case ``power`` is kept for the power-cycle",
+        "simulation, and ``power_owners`` starts with five frames of the same sizes and",
+        "owners. Its last 21 frames start around the entry into ON, so the bench takes",
+        "the owner of each from its first vector, and their vectors in ``mv.hex`` are",
+        "those of the core.",
         "",
         RULE,
         f"{'case':<20}  {'blocks':<10}  {'ref':<8}  {'tile':<8}  {'vectors':<8}  frames",

@@ -8,7 +8,7 @@ module unadilla_me_tb;
   localparam int TILE_WORDS = 144;
   localparam int COLUMN_WORDS = 14;
   localparam int VECTORS_OWED_MAX = 3;
-  localparam int FRAMES_MAX = 16;
+  localparam int FRAMES_MAX = 48;
   localparam int WORDS_MAX = 1 << 18;
   localparam int ERROR_LIMIT = 20;
   localparam int CONFIG_SETTLE_CYCLES = 64;
@@ -17,6 +17,14 @@ module unadilla_me_tb;
   // the select forms the fine pass's keys in the cycle 215 after the last word at the pins.
   localparam int FINE_FORM_CYCLES = 215;
   localparam int READY_HOLD_CYCLES = VECTOR_LATENCY + 300;
+  // allowance for one step of the sequencer at the pins: a synchronizer, the stop in SLEEP or
+  // a STATUS read through its crossing
+  localparam int POWER_STEP_CYCLES = 32;
+  // first starts swept around the ON entry, counted from the rise of vdd_me_good at the pin,
+  // with the other stream's start this many cycles later
+  localparam int ON_ENTRY_FIRST = 16;
+  localparam int ON_ENTRY_POINTS = 7;
+  localparam int START_SPLIT_CYCLES = 4;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
@@ -164,6 +172,8 @@ module unadilla_me_tb;
   int frame_tile_offset [FRAMES_MAX];
   int frame_mv_offset [FRAMES_MAX];
   logic [1:0] frame_status [FRAMES_MAX];
+  // set for a frame whose owner the run leaves open, so that its first vector tells which
+  logic frame_owner_open [FRAMES_MAX];
 
   // bit 32 marks a word that the file did not fill
   logic [32:0] frames_memory [WORDS_MAX];
@@ -212,16 +222,23 @@ module unadilla_me_tb;
   owed_vector_t owed_vectors [$];
   owed_strobe_t owed_strobes [$];
   logic frame_released [FRAMES_MAX];
+  logic ref_released [FRAMES_MAX];
+  logic tile_released [FRAMES_MAX];
   logic frame_started [FRAMES_MAX];
   logic frame_cut [FRAMES_MAX];
   logic strobe_seen [FRAMES_MAX];
   logic ref_rule_reported [FRAMES_MAX];
   int tiles_taken [FRAMES_MAX];
   int tile_words_taken [FRAMES_MAX];
+  int ref_words_taken [FRAMES_MAX];
+  longint ref_start_cycle [FRAMES_MAX];
+  longint tile_start_cycle [FRAMES_MAX];
+  longint frame_good_rise [FRAMES_MAX];
   int vectors_taken [FRAMES_MAX];
   int tile_total = 0;
   int vector_total = 0;
   int strobe_total = 0;
+  int strobes_before_apb_reset = 0;
   logic flash_since_apb_reset = 1'b0;
   logic last_tile_known = 1'b0;
   longint last_tile_cycle = 0;
@@ -244,6 +261,8 @@ module unadilla_me_tb;
   logic power_followed = 1'b0;
   logic request_previous = 1'b0;
   logic good_seen_low = 1'b1;
+  logic good_previous = 1'b0;
+  longint good_rise_cycle = 0;
   int request_rises = 0;
   int request_falls = 0;
 
@@ -358,7 +377,8 @@ module unadilla_me_tb;
     int mv_sum;
     int base;
 
-    case_folder = {"tests/cases/", test_name};
+    // the power-cycle simulation plays the case power as it is, so this run has a longer case of its own
+    case_folder = {"tests/cases/", (test_name == "power") ? "power_owners" : test_name};
     load_words("frames.hex", frames_memory, frames_words);
     load_words("ref.hex", ref_memory, ref_count);
     load_words("tile.hex", tile_memory, tile_count);
@@ -448,7 +468,8 @@ module unadilla_me_tb;
         latency_figures = 1'b0;
         expected_rises = 2;
         expected_falls = 1;
-        expected_owners = "e cR c e cR";
+        expected_owners = "e cR c e cR cR cR cR cR cR cR e e e cR";
+        for (int point = 0; point < 3 * ON_ENTRY_POINTS; point++) expected_owners = {expected_owners, " cR"};
       end
       "bist": begin
         bist_expected = 1'b1;
@@ -517,6 +538,10 @@ module unadilla_me_tb;
       return;
     end
     entry = owed_vectors.pop_front();
+    if (frame_owner_open[entry.frame]) begin
+      frame_core[entry.frame] = !mv_data[29];
+      frame_owner_open[entry.frame] = 1'b0;
+    end
     expected = expected_vector(entry.frame, entry.block);
     if (mv_data !== expected) begin
       fail($sformatf("frame %0d block %0d vector %08h, expected %08h", entry.frame, entry.block, mv_data, expected));
@@ -582,6 +607,7 @@ module unadilla_me_tb;
     stream_transfers++;
     if (frame_cut[f]) return;
     frame_started[f] = 1'b1;
+    if (tile_tag_index == 0) tile_start_cycle[f] = cycle;
     tile_words_taken[f]++;
     if (tile_tag_index % TILE_WORDS != TILE_WORDS - 1) return;
 
@@ -621,6 +647,8 @@ module unadilla_me_tb;
     stream_transfers++;
     if (frame_cut[f]) return;
     frame_started[f] = 1'b1;
+    if (ref_tag_index == 0) ref_start_cycle[f] = cycle;
+    ref_words_taken[f]++;
     if (f > 0 && !frame_cut[f - 1] && !strobe_seen[f - 1] && !ref_rule_reported[f]) begin
       fail($sformatf("reference word %0d of frame %0d taken before the stat_frame_done of frame %0d", ref_tag_index, f, f - 1));
       ref_rule_reported[f] = 1'b1;
@@ -669,6 +697,8 @@ module unadilla_me_tb;
       mv_hold_data = mv_data;
     end
     if (power_followed) check_power_pins();
+    if (vdd_me_good && !good_previous) good_rise_cycle = cycle;
+    good_previous = vdd_me_good;
     if (!mv_ready) stall_count++;
     if (case_loaded && watchdog_cycles != 0 && cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run %s passed %0d cycles while %s; %0d vectors and %0d strobes owed, tile driver at frame %0d word %0d, reference driver at frame %0d word %0d",
@@ -692,11 +722,11 @@ module unadilla_me_tb;
   // re-evaluate combinational logic after non-blocking writes from suspended bench processes
   task automatic drive_reference_stream();
     for (int f = 0; f < frame_count; f++) begin
-      if (!frame_released[f]) begin
+      if (!ref_released[f]) begin
         @(negedge clk);
         ref_valid = 1'b0;
         ref_sof = 1'b0;
-        while (!frame_released[f]) @(negedge clk);
+        while (!ref_released[f]) @(negedge clk);
       end
       for (int j = 0; j < ref_words(f); j++) begin
         @(negedge clk);
@@ -727,11 +757,11 @@ module unadilla_me_tb;
 
   task automatic drive_tile_stream();
     for (int f = 0; f < frame_count; f++) begin
-      if (!frame_released[f]) begin
+      if (!tile_released[f]) begin
         @(negedge clk);
         tile_valid = 1'b0;
         tile_sof = 1'b0;
-        while (!frame_released[f]) @(negedge clk);
+        while (!tile_released[f]) @(negedge clk);
       end
       for (int j = 0; j < TILE_WORDS * blocks(f); j++) begin
         @(negedge clk);
@@ -972,7 +1002,7 @@ module unadilla_me_tb;
     streams_paused = 1'b0;
   endtask
 
-  task automatic release_frame(input int f);
+  task automatic configure_frame(input int f);
     logic [31:0] size;
 
     size = {17'h0, frame_high[f][6:0], 1'b0, frame_wide[f][6:0]};
@@ -987,9 +1017,31 @@ module unadilla_me_tb;
       written_flash = frame_flash[f];
       wait_clk(CONFIG_SETTLE_CYCLES);
     end
+  endtask
+
+  task automatic release_frame(input int f);
+    configure_frame(f);
     @(posedge clk);
     frame_released[f] = 1'b1;
+    ref_released[f] = 1'b1;
+    tile_released[f] = 1'b1;
     scenario_step = $sformatf("running after the release of frame %0d", f);
+  endtask
+
+  task automatic release_tiles(input int f);
+    configure_frame(f);
+    @(posedge clk);
+    tile_released[f] = 1'b1;
+    frame_released[f] = ref_released[f];
+    scenario_step = $sformatf("running after the release of the tiles of frame %0d", f);
+  endtask
+
+  task automatic release_reference(input int f);
+    configure_frame(f);
+    @(posedge clk);
+    ref_released[f] = 1'b1;
+    frame_released[f] = tile_released[f];
+    scenario_step = $sformatf("running after the release of the reference of frame %0d", f);
   endtask
 
   task automatic release_all_frames();
@@ -1198,6 +1250,285 @@ module unadilla_me_tb;
     bist_expected = 1'b0;
   endtask
 
+  // power run steps
+  function automatic longint frame_cycles(input int f);
+    return 3 * (blocks(f) * TILE_SPACING + frame_high[f] * 600 + ref_words(f)) + 4000;
+  endfunction
+
+  function automatic logic frame_finished(input int f);
+    return frame_cut[f] || (ref_words_taken[f] == ref_words(f) && tile_words_taken[f] == TILE_WORDS * blocks(f) &&
+                            vectors_taken[f] == blocks(f) && strobe_seen[f]);
+  endfunction
+
+  // a hang or a sequencer that does not stop is cleared with rst_n, so that the steps after it
+  // are still judged
+  task automatic recover_with_clk_reset();
+    logic request;
+
+    request = vdd_me_req;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    observed_power = -1;
+    power_trace = {power_trace, " | rst_n |"};
+    wait_power(POWER_ON, POWER_WAIT_CYCLES);
+    if (request) expected_falls++;
+    expected_rises++;
+  endtask
+
+  task automatic wait_frame_finished(input int f);
+    longint start;
+
+    scenario_step = $sformatf("waiting for frame %0d to finish", f);
+    start = cycle;
+    while (!frame_finished(f)) begin
+      @(posedge clk);
+      if (cycle - start > frame_cycles(f)) begin
+        fail($sformatf("frame %0d unfinished after %0d cycles: %0d of %0d reference words, %0d of %0d tile words, %0d vectors, stat_frame_done %b",
+                       f, cycle - start, ref_words_taken[f], ref_words(f), tile_words_taken[f], TILE_WORDS * blocks(f),
+                       vectors_taken[f], strobe_seen[f]));
+        recover_with_clk_reset();
+        return;
+      end
+    end
+  endtask
+
+  // both drivers have offered every word before frame f and wait for its release
+  task automatic wait_streams_idle(input int f);
+    longint start;
+
+    scenario_step = $sformatf("waiting for both streams to finish frame %0d", f - 1);
+    start = cycle;
+    while (ref_valid || tile_valid || ref_tag_frame != f - 1 || ref_tag_index != ref_words(f - 1) - 1 ||
+           tile_tag_frame != f - 1 || tile_tag_index != TILE_WORDS * blocks(f - 1) - 1) begin
+      @(posedge clk);
+      if (cycle - start > frame_cycles(f - 1)) begin
+        fail($sformatf("the streams did not finish frame %0d", f - 1));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_first_word(input int f, input logic reference);
+    longint start;
+
+    scenario_step = $sformatf("waiting for the %s start of frame %0d", reference ? "reference" : "tile", f);
+    start = cycle;
+    while ((reference ? ref_words_taken[f] : tile_words_taken[f]) == 0) begin
+      @(posedge clk);
+      if (cycle - start > frame_cycles(f)) begin
+        fail($sformatf("the %s start of frame %0d was not taken", reference ? "reference" : "tile", f));
+        finish_run();
+      end
+    end
+  endtask
+
+  // OFF, seen as the fall of vdd_me_req, must follow the frame once the core owes nothing, and
+  // the wake must follow the load switch
+  task automatic expect_off_then_on(input int f);
+    logic [31:0] status;
+    longint start;
+    longint waited;
+
+    scenario_step = $sformatf("waiting for OFF after frame %0d", f);
+    start = cycle;
+    while (vdd_me_req) begin
+      @(posedge clk);
+      if (cycle - start > POWER_STEP_CYCLES) begin
+        waited = cycle - start;
+        apb_read(ADDRESS_STATUS, status);
+        fail($sformatf("vdd_me_req high %0d cycles after frame %0d owed nothing (STATUS %08h), OFF expected",
+                       waited, f, status));
+        recover_with_clk_reset();
+        return;
+      end
+    end
+    expected_falls++;
+
+    scenario_step = $sformatf("waiting for WAKE after frame %0d", f);
+    start = cycle;
+    while (!vdd_me_req) begin
+      @(posedge clk);
+      if (cycle - start > switch_model.FALL_CYCLES + POWER_STEP_CYCLES) begin
+        fail($sformatf("vdd_me_req low %0d cycles after OFF with power_request set, WAKE expected", cycle - start));
+        finish_run();
+      end
+    end
+    expected_rises++;
+    wait_power(POWER_ON, switch_model.RISE_CYCLES + 16 + 2 * POWER_STEP_CYCLES);
+  endtask
+
+  // presetn between the two starts of a core frame: the frame still completes, and with the
+  // configuration and power_request written again the sequencer passes through OFF and wakes
+  // to ON with no further frame
+  task automatic apb_reset_between_starts(input int f, input int width);
+    logic [31:0] size;
+
+    wait_frame_finished(f - 1);
+    release_tiles(f);
+    wait_first_word(f, 1'b0);
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (width) @(negedge pclk);
+    presetn = 1'b1;
+    written_size = FRAME_SIZE_RESET;
+    written_threshold = THRESHOLD_RESET;
+    written_flash = FLASH_RESET;
+    flash_since_apb_reset = 1'b0;
+    strobes_before_apb_reset = strobe_total;
+    observed_power = -1;
+    power_trace = {power_trace, $sformatf(" | presetn %0d |", width)};
+
+    // the reference starts once the clk side holds the reset frame size
+    wait_clk(CONFIG_SETTLE_CYCLES);
+    @(posedge clk);
+    ref_released[f] = 1'b1;
+    frame_released[f] = 1'b1;
+    wait_first_word(f, 1'b1);
+
+    size = {17'h0, frame_high[f][6:0], 1'b0, frame_wide[f][6:0]};
+    apb_write(ADDRESS_FRAME_SIZE, size);
+    if (frame_threshold[f] != written_threshold) apb_write(ADDRESS_THRESHOLD, frame_threshold[f]);
+    if (frame_flash[f] != written_flash) apb_write(ADDRESS_FLASH, frame_flash[f]);
+    apb_write(ADDRESS_IRQ_ENABLE, 32'hF);
+    apb_write(ADDRESS_CONTROL, 32'h1);
+    written_size = size;
+    written_threshold = frame_threshold[f];
+    written_flash = frame_flash[f];
+
+    wait_frame_finished(f);
+    if (frame_cut[f]) return;
+    expect_off_then_on(f);
+    apb_expect(ADDRESS_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS power bit after presetn, OFF and ON");
+  endtask
+
+  // the tiles of frames a to a+2 are taken in OFF ahead of frame a's reference, and frame a+3
+  // starts on the tile stream in ON. each frame keeps the owner chosen at its first start.
+  task automatic tiles_ahead_of_reference(input int a);
+    int ahead;
+
+    wait_frame_finished(a - 1);
+    apb_write(ADDRESS_CONTROL, 32'h0);
+    wait_power(POWER_OFF, POWER_WAIT_CYCLES);
+    expected_falls++;
+    gaps_held = 1'b1;
+    for (int f = a; f < a + 3; f++) release_tiles(f);
+
+    // the block may hold the third tile start until the first reference start, so the
+    // reference follows the second frame's tiles after a wait, not the third start
+    wait_tiles(a + 1, blocks(a + 1));
+    wait_clk(2 * TILE_SPACING);
+    release_reference(a);
+    scenario_step = $sformatf("sending the reference of frame %0d", a);
+    while (ref_words_taken[a] < ref_words(a) && !frame_cut[a]) @(posedge clk);
+    ahead = 0;
+    for (int f = a; f < a + 3; f++) begin
+      if (tile_words_taken[f] != 0 && tile_start_cycle[f] < ref_start_cycle[a]) ahead++;
+    end
+    $display("NOTE frames %0d to %0d: %0d tile starts taken before the reference start of frame %0d", a, a + 2, ahead, a);
+
+    apb_write(ADDRESS_CONTROL, 32'h1);
+    wait_power(POWER_ON, POWER_WAIT_CYCLES);
+    expected_rises++;
+    release_tiles(a + 3);
+    for (int f = a + 1; f < a + 4; f++) begin
+      wait_frame_closed(f - 1);
+      release_reference(f);
+    end
+    for (int f = a; f < a + 4; f++) wait_frame_finished(f);
+    gaps_held = 1'b0;
+  endtask
+
+  // frames from first on start around the ON entry, each after a wake of its own: the first
+  // start swept over ON_ENTRY_POINTS cycles, with ref_sof first, tile_sof first and both in one
+  // cycle. a word released at a clock edge is transferred two edges later.
+  task automatic sweep_on_entry(input int first);
+    int f;
+    int offset;
+
+    gaps_held = 1'b1;
+    for (int order = 0; order < 3; order++) begin
+      for (int point = 0; point < ON_ENTRY_POINTS; point++) begin
+        f = first + order * ON_ENTRY_POINTS + point;
+        offset = ON_ENTRY_FIRST + point;
+        wait_frame_finished(f - 1);
+        wait_streams_idle(f);
+        configure_frame(f);
+        apb_write(ADDRESS_CONTROL, 32'h0);
+        wait_power(POWER_OFF, POWER_WAIT_CYCLES);
+        expected_falls++;
+        apb_write(ADDRESS_CONTROL, 32'h1);
+
+        scenario_step = $sformatf("waiting for vdd_me_good to rise before frame %0d", f);
+        while (vdd_me_good) @(posedge clk);
+        while (!vdd_me_good) @(posedge clk);
+        expected_rises++;
+        frame_owner_open[f] = 1'b1;
+        repeat (offset - 2) @(posedge clk);
+        if (order != 1) ref_released[f] = 1'b1;
+        if (order != 0) tile_released[f] = 1'b1;
+        repeat (START_SPLIT_CYCLES) @(posedge clk);
+        ref_released[f] = 1'b1;
+        tile_released[f] = 1'b1;
+        frame_released[f] = 1'b1;
+        frame_good_rise[f] = good_rise_cycle;
+        wait_frame_finished(f);
+      end
+    end
+    gaps_held = 1'b0;
+  endtask
+
+  // the owner must be the edge stage below one offset and the core from it on, the same
+  // offset whichever stream starts first
+  task automatic check_on_entry_owners(input int first);
+    string orders [3] = '{"ref_sof first", "tile_sof first", "both starts in one cycle"};
+    string owners;
+    int f;
+    int offset;
+    int last_edge;
+    int first_core;
+    int last_edge_all;
+    int first_core_all;
+
+    last_edge_all = -1;
+    first_core_all = -1;
+    for (int order = 0; order < 3; order++) begin
+      owners = "";
+      last_edge = -1;
+      first_core = -1;
+      for (int point = 0; point < ON_ENTRY_POINTS; point++) begin
+        f = first + order * ON_ENTRY_POINTS + point;
+        if (frame_cut[f] || frame_owner_open[f]) begin
+          owners = {owners, $sformatf(" %0d:lost", ON_ENTRY_FIRST + point)};
+          continue;
+        end
+        offset = int'(((ref_start_cycle[f] < tile_start_cycle[f]) ? ref_start_cycle[f] : tile_start_cycle[f]) - frame_good_rise[f]);
+        // ready may keep the two starts apart, and the line then gives both
+        if (order == 2 && ref_start_cycle[f] != tile_start_cycle[f]) begin
+          owners = {owners, $sformatf(" %0d/%0d:%s", ref_start_cycle[f] - frame_good_rise[f], tile_start_cycle[f] - frame_good_rise[f],
+                                      frame_core[f] ? "c" : "e")};
+        end
+        else begin
+          owners = {owners, $sformatf(" %0d:%s", offset, frame_core[f] ? "c" : "e")};
+        end
+        if (frame_core[f] && (first_core < 0 || offset < first_core)) first_core = offset;
+        if (!frame_core[f] && offset > last_edge) last_edge = offset;
+      end
+      $display("NOTE ON entry, %s, first start and owner:%s", orders[order], owners);
+      if (first_core < 0 || last_edge < 0) begin
+        fail($sformatf("ON entry with %s: no frame given to %s", orders[order], (first_core < 0) ? "the core" : "the edge stage"));
+      end
+      if (last_edge > last_edge_all) last_edge_all = last_edge;
+      if (first_core >= 0 && (first_core_all < 0 || first_core < first_core_all)) first_core_all = first_core;
+    end
+    if (first_core_all >= 0 && last_edge_all >= first_core_all) begin
+      fail($sformatf("ON entry: a frame whose first start came %0d cycles after vdd_me_good went to the edge stage, one at %0d to the core",
+                     last_edge_all, first_core_all));
+    end
+  endtask
+
   task automatic run_scenario();
     case (test_name)
       "reset_clk": begin
@@ -1250,7 +1581,13 @@ module unadilla_me_tb;
         scenario_step = "waiting for vdd_me_req to fall";
         while (request_falls == 0) @(posedge clk);
         wait_power(POWER_ON, POWER_WAIT_CYCLES);
-        release_all_frames();
+        release_frame(4);
+
+        for (int width = 1; width <= 6; width++) apb_reset_between_starts(4 + width, width);
+        tiles_ahead_of_reference(11);
+        sweep_on_entry(15);
+        wait_frame_finished(frame_count - 1);
+        check_on_entry_owners(15);
       end
       // a hold with the streams paused, then one with both streams running
       "backpressure": begin
@@ -1338,7 +1675,10 @@ module unadilla_me_tb;
     if (status[1:0] != POWER_ON) fail($sformatf("STATUS %08h at the end of the run, expected ON", status));
     if (frame_count_checked) begin
       apb_read(ADDRESS_FRAME_COUNT, data);
-      if (data[15:0] != strobe_total[15:0]) fail($sformatf("FRAME_COUNT %0d, %0d frames done", data[15:0], strobe_total));
+      // FRAME_COUNT counts from the last presetn
+      if (data[15:0] != 16'(strobe_total - strobes_before_apb_reset)) begin
+        fail($sformatf("FRAME_COUNT %0d, %0d frames done", data[15:0], strobe_total - strobes_before_apb_reset));
+      end
     end
     check_interrupts();
 
@@ -1372,12 +1712,16 @@ module unadilla_me_tb;
   initial begin
     for (int f = 0; f < FRAMES_MAX; f++) begin
       frame_released[f] = 1'b0;
+      ref_released[f] = 1'b0;
+      tile_released[f] = 1'b0;
+      frame_owner_open[f] = 1'b0;
       frame_started[f] = 1'b0;
       frame_cut[f] = 1'b0;
       strobe_seen[f] = 1'b0;
       ref_rule_reported[f] = 1'b0;
       tiles_taken[f] = 0;
       tile_words_taken[f] = 0;
+      ref_words_taken[f] = 0;
       vectors_taken[f] = 0;
     end
     void'($value$plusargs("bist_fail=%h", bist_fail_expected));
