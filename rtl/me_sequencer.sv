@@ -34,6 +34,7 @@ module me_sequencer (
   logic [3:0] count;
   logic       fault;
   logic       to_off;
+  logic       running_before;
 
   // resets to high, so that only a low level sampled after the reset counts as seen
   me_sync #(
@@ -129,13 +130,23 @@ module me_sequencer (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_before <= 1'b0;
+    end else begin
+      running_before <= pass;
+    end
+  end
+
   // test mode holds the supply up through shifting and opens the partition
   assign vdd_me_req   = request | test_mode;
   assign clamp_pass   = pass | test_mode;
   assign core_rst_n   = test_mode ? rst_n : release_reset;
   assign core_running = pass;
 
-  // frames that start in the next cycle go to the core, which is then still running
-  assign core_frames_next = state == ON & ~to_off;
+  // frames that start in the next cycle go to the core, which is then still running. a
+  // start seen in the next cycle was granted in the cycle before this one, so the core
+  // gets it only if it was running then and its ready took part in the grant.
+  assign core_frames_next = state == ON & ~to_off & running_before;
 
 endmodule
