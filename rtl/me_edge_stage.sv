@@ -2,8 +2,8 @@ module me_edge_stage (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [6:0]  cfg_blocks_wide,
-  input  logic [6:0]  cfg_blocks_high,
+  input  logic [13:0] ref_start_size,
+  input  logic [13:0] tile_start_size,
   input  logic        mv_ready_seen,
   input  logic [3:0]  vectors_owed,
 
@@ -81,8 +81,8 @@ module me_edge_stage (
       ref_word      <= 4'd1;
       ref_column    <= '0;
       ref_row       <= '0;
-      ref_wide_last <= cfg_blocks_wide - 7'd1;
-      ref_high_last <= cfg_blocks_high - 7'd1;
+      ref_wide_last <= ref_start_size[6:0] - 7'd1;
+      ref_high_last <= ref_start_size[13:7] - 7'd1;
     end else if (ref_step) begin
       ref_done <= ref_frame_end;
       if (!ref_column_end) begin
@@ -141,8 +141,8 @@ module me_edge_stage (
       tile_word      <= 8'd1;
       tile_x         <= '0;
       tile_y         <= '0;
-      tile_wide_last <= cfg_blocks_wide - 7'd1;
-      tile_high_last <= cfg_blocks_high - 7'd1;
+      tile_wide_last <= tile_start_size[6:0] - 7'd1;
+      tile_high_last <= tile_start_size[13:7] - 7'd1;
     end else if (tile_step) begin
       if (!tile_last) begin
         tile_word <= tile_word + 8'd1;

@@ -4,6 +4,8 @@ module me_ownership (
 
   input  logic        core_running,
   input  logic        core_frames_next,
+  input  logic [6:0]  cfg_blocks_wide,
+  input  logic [6:0]  cfg_blocks_high,
 
   input  logic        ref_valid,
   input  logic        ref_transfer,
@@ -17,6 +19,7 @@ module me_ownership (
   output logic        ref_to_core,
   output logic        ref_to_edge,
   output logic        ref_ready,
+  output logic [13:0] ref_start_size,
 
   input  logic        tile_valid,
   input  logic        tile_transfer,
@@ -33,6 +36,7 @@ module me_ownership (
   output logic        tile_to_edge,
   output logic        tile_owned,
   output logic        tile_ready,
+  output logic [13:0] tile_start_size,
 
   input  logic        core_mv_valid,
   input  logic [31:0] core_mv_data,
@@ -72,9 +76,12 @@ module me_ownership (
   assign ref_start        = ref_transfer & ref_sof;
   assign tile_start       = tile_transfer & tile_sof;
 
-  // owners chosen by the stream that started a frame first, for the other stream
-  logic [1:0][1:0] pending;
-  logic [1:0][1:0] pending_next;
+  // owners and frame sizes chosen by the stream that started a frame first, for the other stream
+  logic [1:0][1:0]  pending;
+  logic [1:0][1:0]  pending_next;
+  logic [1:0][13:0] pending_size;
+  logic [1:0][13:0] pending_size_next;
+  logic [13:0]      live_size;
   logic [1:0]      pending_count;
   logic [1:0]      pending_count_next;
   logic            pending_for_tile;
@@ -88,17 +95,25 @@ module me_ownership (
   assign tile_pops  = tile_start && pending_count != 2'd0 && pending_for_tile;
   assign ref_opens  = ref_start && !ref_pops && !(tile_start && !tile_pops);
   assign tile_opens = tile_start && !tile_pops && !(ref_start && !ref_pops);
+  assign live_size  = {cfg_blocks_high, cfg_blocks_wide};
+
+  // a frame's second start takes the size that its first start took
+  assign ref_start_size  = ref_pops ? pending_size[0] : live_size;
+  assign tile_start_size = tile_pops ? pending_size[0] : live_size;
 
   always_comb begin
     pending_next          = {settle(pending[1], core_running), settle(pending[0], core_running)};
+    pending_size_next     = pending_size;
     pending_count_next    = pending_count;
     pending_for_tile_next = pending_for_tile;
     if (ref_pops || tile_pops) begin
-      pending_next[0]    = settle(pending[1], core_running);
-      pending_count_next = pending_count - 2'd1;
+      pending_next[0]      = settle(pending[1], core_running);
+      pending_size_next[0] = pending_size[1];
+      pending_count_next   = pending_count - 2'd1;
     end
     if ((ref_opens || tile_opens) && pending_count_next != 2'd2) begin
-      pending_next[pending_count_next[0]] = ref_opens ? ref_start_owner : tile_start_owner;
+      pending_next[pending_count_next[0]]      = ref_opens ? ref_start_owner : tile_start_owner;
+      pending_size_next[pending_count_next[0]] = live_size;
       pending_count_next = pending_count_next + 2'd1;
     end
     if (ref_opens || tile_opens) begin
@@ -120,12 +135,14 @@ module me_ownership (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending            <= '0;
+      pending_size       <= '0;
       pending_count      <= '0;
       pending_for_tile   <= 1'b0;
       ref_start_owner_q  <= EDGE;
       tile_start_owner_q <= EDGE;
     end else begin
       pending            <= pending_next;
+      pending_size       <= pending_size_next;
       pending_count      <= pending_count_next;
       pending_for_tile   <= pending_for_tile_next;
       ref_start_owner_q  <= ref_start_owner_next;
@@ -195,8 +212,19 @@ module me_ownership (
   assign tile_edge_needed = tile_owner != CORE | tile_may_start;
   assign ref_edge_ready   = ref_may_start ? edge_ref_start : edge_ref_continue;
   assign tile_edge_ready  = tile_may_start ? edge_tile_start : edge_tile_continue;
-  assign ref_ready        = (~ref_core_needed | core_ref_ready) & (~ref_edge_needed | ref_edge_ready);
-  assign tile_ready       = (~tile_core_needed | core_tile_ready) & (~tile_edge_needed | tile_edge_ready) & tile_spaced;
+
+  // a stream that is two frames ahead waits at its next start until the other stream
+  // takes one of the owners that it recorded. a start in flight may still open one.
+  logic ref_queue_full;
+  logic tile_queue_full;
+
+  assign ref_queue_full  = pending_for_tile & (pending_count == 2'd2 | (pending_count == 2'd1 & ref_in_flight));
+  assign tile_queue_full = ~pending_for_tile & (pending_count == 2'd2 | (pending_count == 2'd1 & tile_in_flight));
+
+  assign ref_ready  = (~ref_core_needed | core_ref_ready) & (~ref_edge_needed | ref_edge_ready)
+                    & ~(ref_may_start & ref_queue_full);
+  assign tile_ready = (~tile_core_needed | core_tile_ready) & (~tile_edge_needed | tile_edge_ready) & tile_spaced
+                    & ~(tile_may_start & tile_queue_full);
 
   // owner of each tile last word, oldest first, so the vectors merge in order
   logic [7:0] slot_core;

@@ -294,12 +294,16 @@ module unadilla_me (
   logic [3:0]  vectors_at_pins;
   logic        core_active;
   logic        frame_open;
+  logic [13:0] ref_start_size;
+  logic [13:0] tile_start_size;
 
   me_ownership u_ownership (
     .clk                (clk),
     .rst_n              (clk_rst_n),
     .core_running       (core_running),
     .core_frames_next   (core_frames_next),
+    .cfg_blocks_wide    (cfg_blocks_wide),
+    .cfg_blocks_high    (cfg_blocks_high),
     .ref_valid          (ref_word_valid),
     .ref_transfer       (ref_transfer),
     .ref_sof            (ref_word_sof),
@@ -312,6 +316,7 @@ module unadilla_me (
     .ref_to_core        (ref_to_core),
     .ref_to_edge        (ref_to_edge),
     .ref_ready          (ref_granted),
+    .ref_start_size     (ref_start_size),
     .tile_valid         (tile_word_valid),
     .tile_transfer      (tile_transfer),
     .tile_sof           (tile_word_sof),
@@ -327,6 +332,7 @@ module unadilla_me (
     .tile_to_edge       (tile_to_edge),
     .tile_owned         (tile_owned),
     .tile_ready         (tile_granted),
+    .tile_start_size    (tile_start_size),
     .core_mv_valid      (core_mv_valid),
     .core_mv_data       (core_mv_data),
     .core_mv_ready      (core_mv_ready),
@@ -354,8 +360,8 @@ module unadilla_me (
   me_edge_stage u_edge (
     .clk                 (clk),
     .rst_n               (clk_rst_n),
-    .cfg_blocks_wide     (cfg_blocks_wide),
-    .cfg_blocks_high     (cfg_blocks_high),
+    .ref_start_size      (ref_start_size),
+    .tile_start_size     (tile_start_size),
     .mv_ready_seen       (mv_ready_seen),
     .vectors_owed        (vectors_at_pins),
     .ref_transfer        (ref_transfer),
