@@ -6,11 +6,12 @@ module me_event_cdc #(
   input  logic [WIDTH-1:0] trigger,
 
   input  logic             pclk,
-  input  logic             prst_n,
   output logic [WIDTH-1:0] pulse
 );
 
-  // four-phase handshake per event, so a reset on either side sends no false event
+  // four-phase handshake per event, so a reset on either side sends no false event. the
+  // pclk side is not reset: it completes the handshake of an event in flight while presetn
+  // is asserted, and the registers, held in reset, drop the event
   logic [WIDTH-1:0] pending;
   logic [WIDTH-1:0] request;
   logic [WIDTH-1:0] launch;
@@ -43,17 +44,13 @@ module me_event_cdc #(
     .WIDTH (WIDTH)
   ) u_request_sync (
     .clk   (pclk),
-    .rst_n (prst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_synced)
   );
 
-  always_ff @(posedge pclk or negedge prst_n) begin
-    if (!prst_n) begin
-      acknowledge <= '0;
-    end else begin
-      acknowledge <= request_synced;
-    end
+  always_ff @(posedge pclk) begin
+    acknowledge <= request_synced;
   end
 
   assign pulse = request_synced & ~acknowledge;

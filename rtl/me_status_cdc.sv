@@ -6,7 +6,6 @@ module me_status_cdc #(
   input  logic [WIDTH-1:0] status,
 
   input  logic             pclk,
-  input  logic             prst_n,
   output logic [WIDTH-1:0] q
 );
 
@@ -22,25 +21,22 @@ module me_status_cdc #(
     end
   end
 
+  // the pclk side is not reset, so it goes on sampling through presetn and holds the
+  // current status when the registers serve their first transfer after the release
   me_sync #(
     .WIDTH (WIDTH)
   ) u_sync (
     .clk   (pclk),
-    .rst_n (prst_n),
+    .rst_n (1'b1),
     .d     (held),
     .q     (sampled)
   );
 
   // bits of one change can land a cycle apart, so a value is taken once two samples agree
-  always_ff @(posedge pclk or negedge prst_n) begin
-    if (!prst_n) begin
-      previous <= '0;
-      q        <= '0;
-    end else begin
-      previous <= sampled;
-      if (sampled == previous) begin
-        q <= sampled;
-      end
+  always_ff @(posedge pclk) begin
+    previous <= sampled;
+    if (sampled == previous) begin
+      q <= sampled;
     end
   end
 

@@ -137,7 +137,6 @@ module unadilla_me (
     .rst_n  (clk_rst_n),
     .status (status),
     .pclk   (pclk),
-    .prst_n (pclk_rst_n),
     .q      (status_synced)
   );
 
@@ -148,7 +147,6 @@ module unadilla_me (
     .rst_n   (clk_rst_n),
     .trigger (events),
     .pclk    (pclk),
-    .prst_n  (pclk_rst_n),
     .pulse   (events_synced)
   );
 
