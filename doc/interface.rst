@@ -203,10 +203,18 @@ vectors that the core owed are then lost.
 
 Ownership changes once a frame. At the first start of frame on either stream,
 the frame is given to the core in ON and to the edge stage in every other
-state, and the same frame's start on the other stream goes to the same owner.
+state, and the same frame's start on the other stream goes to the same owner
+and takes the same frame size. A first start transferred in the first cycle of
+ON still goes to the edge stage, because its ready was given in WAKE. After
+that cycle, the ready of a stream at a start of frame waits for the core's.
 The core starts a frame only when it owns both of its streams. Each tile's
 vector comes from the side that took the tile's last word, so the merged
 vector stream stays in order across a change.
+
+The block records the owners of at most two frames that one stream has started
+and the other has not. A stream that is two frames ahead is held at its next
+start of frame, with ready low, until the other stream starts the older of
+them.
 
 While it owns the streams, the edge stage takes reference words and drops
 them, takes tiles and drops them, and sends one zero vector with bit 29 set
@@ -230,7 +238,12 @@ event               effect
 ``presetn`` alone   The APB registers take their reset values and ``pready`` is low until
                     three cycles after release. The ``clk`` side then takes the reset configuration, and
                     because ``power_request`` is now 0 a running core finishes its frame
-                    and goes to SLEEP and OFF. Traffic on the streams goes on.
+                    with the size that the frame took at its first start, and goes to SLEEP
+                    and OFF. Traffic on the streams goes on. An event (frame done, flash,
+                    BIST done, power state reached) that reaches the ``pclk`` side while
+                    ``presetn`` is asserted is dropped, and one counted before it is not
+                    counted again. ``STATUS`` and ``BIST_FAIL`` give the current values
+                    from the first transfer after the release.
 ==================  ===========================================================================
 
 After a reset, each stream's words are taken and dropped without vectors until
