@@ -109,9 +109,10 @@ block's search needs have been taken (columns up to ``16*bx + 43`` of its row,
 or the whole row), at least 240 cycles after the last word of the previous
 tile, with fewer than three vectors owed and ``mv_ready`` high. The same rules
 apply whether the core or the edge stage owns the streams. A controller that
-sends both streams at full rate sees one block every 240 cycles, across row
-starts too, because the next row's first columns arrive while the last three
-blocks of a row are searched.
+sends both streams at full rate sees one block every 240 cycles throughout a
+frame, row starts included. The first block of the next frame follows 925
+cycles after the last (771 in frames two blocks wide), because its reference
+waits for ``stat_frame_done``.
 
 Registers
 ---------

@@ -23,9 +23,9 @@ the frame-buffer controller). Blocks are numbered in raster order. Block
 ``y0+15``. ``Wp = 16*W`` and ``Hp = 16*H`` are the frame size in pixels.
 
 At 120 MHz a 1080p60 frame lasts 2,000,000 cycles. The core takes one block
-every 240 cycles within a block row, which is 1,958,400 cycles for 8,160
-blocks and leaves 41,600 cycles a frame for the gaps at row starts and at the
-frame boundary.
+every 240 cycles throughout a frame, row starts included, which is 1,958,400
+cycles for 8,160 blocks. The gap at the frame boundary adds 685 cycles, so a
+frame at full rate takes 1,959,085 cycles.
 
 Pixels outside the frame
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,9 +296,12 @@ through a small per-pass select for lanes 6 to 12. Lanes 13 to 17 of lane row
 
 The cycle model (``model/schedule.py``) checks this schedule against the port
 accounting of every row and the frame time at 1920x1088 with both streams at
-full rate. It gives 214 cycles a block against the bound of 216, one vector
-every 240 cycles within a row and across row starts, and 1,959,082 cycles a
-frame. With an 80-column ring the same rules give 270 cycles a block.
+full rate. It follows the reference stream column by column, with the ring
+gate, the row-end flush line and the row start, and leaves out the stalls of
+the write queues. It gives 214 cycles a block against the bound of 216, one
+vector every 240 cycles throughout a frame for every width from 2 to 120
+blocks, and 1,959,085 cycles a frame. With an 80-column ring the same rules
+give 263 cycles a block.
 
 Memories
 ~~~~~~~~
@@ -344,7 +347,10 @@ A code becomes complete only when the stream has gone past its neighbors: the
 full code of column ``x`` needs raw column ``x+1``, the half code of half
 column ``h`` needs raw column ``2h+3``, and the quarter code of quarter column
 ``q`` needs raw column ``4q+7``. The columns that the core replicates right
-of the row count as raw columns ``Wp`` to ``Wp+3``.
+of the row count as raw columns ``Wp`` to ``Wp+3``. They are all equal to the
+last column, so the core codes them as one line of 14 words, the row-end
+flush, which counts as raw column ``Wp+3`` and writes the codes that the four
+columns complete.
 
 Every code write is gated by the slot that it lands in. The column that the
 slot still holds must lie left of the first column that block ``m`` reads
@@ -356,8 +362,13 @@ from ``Wp``. With 84 columns the ring lets block ``m+1``'s columns (up to raw
 column ``16*m + 59``) arrive while block ``m`` is searched.
 
 Writes to the half and quarter macros use port B, which the search also takes
-during the coarse and half passes. Codes that meet a busy port wait in a short
-queue, and the stream stalls when the queue is full.
+during the coarse and half passes. Codes that meet a busy port wait in a queue
+of 24 entries for each level, and the stream stalls when the queue is full. At
+full rate a row end can fall in a coarse pass, and the quarter queue then holds
+the codes of the row's last column and of the flush line. The next row's first
+word is taken as soon as the flush line is in the coder, while the queues may
+still hold codes of the row before. Those codes do not count towards the new
+row's written columns, and the last blocks of the row before wait for them.
 
 Tile buffer
 ~~~~~~~~~~~

@@ -15,6 +15,13 @@ VECTORS_OWED = 3
 SEARCH_START = 8
 ENCODE_DELAY = 6
 
+# cycles from a search start to the first reference word let in by the ring slots that the search frees,
+# from a frame's strobe to the next frame's first reference word, and from the row-end flush line to the
+# next row's first word
+RING_FREE = 207
+STROBE_GAP = 3
+FLUSH_GAP = 3
+
 FULL_RING = 84
 HALF_RING = 42
 QUARTER_RING = 20
@@ -168,6 +175,7 @@ def simulate(blocks_wide, blocks_high, frames, ring=FULL_RING, search=210):
     blocks = blocks_wide * blocks_high
     last_word = []
     search_end = []
+    released = []
     strobe = []
     column_in = {}
     stream = {"free": 0, "frame": 0, "row": 0, "column": 0}
@@ -177,28 +185,34 @@ def simulate(blocks_wide, blocks_high, frames, ring=FULL_RING, search=210):
         oldest = math.ceil((count - ring + 24) / 16)
         if oldest <= 0:
             return 0
-        return search_end[oldest - 1]
+        return released[oldest - 1]
 
     def advance():
         frame = stream["frame"]
         row = stream["row"]
         column = stream["column"]
-        count = (frame * blocks_high + row) * width + column
-        start = max(stream["free"], allowed(count))
-        if row == 0 and column == 0 and frame > 0:
-            start = max(start, strobe[frame - 1])
+        start = stream["free"]
+        if column == 0 and row == 0 and frame > 0:
+            start = max(start, strobe[frame - 1] + STROBE_GAP)
 
-        # replicated right-edge columns are made by the core and take no stream words
-        duration = 0 if column >= width else COLUMN_WORDS
-        stream["free"] = start + duration
-        column_in[(frame, row, column)] = start + duration
-        stream["column"] += 1
-        if stream["column"] == width + 4:
+        # the core makes the four replicated right-edge columns itself and codes them as one
+        # flush line, which takes no stream words but a column's cycles
+        if column == width:
+            column_in[(frame, row, column)] = start + COLUMN_WORDS
+            stream["free"] = start + COLUMN_WORDS + FLUSH_GAP
             stream["column"] = 0
             stream["row"] += 1
-        if stream["row"] == blocks_high:
-            stream["row"] = 0
-            stream["frame"] += 1
+            if stream["row"] == blocks_high:
+                stream["row"] = 0
+                stream["frame"] += 1
+            return
+
+        # the row's last column is let in with its flush line
+        reach = width + 3 if column == width - 1 else column
+        start = max(start, allowed((frame * blocks_high + row) * width + reach))
+        stream["free"] = start + COLUMN_WORDS
+        column_in[(frame, row, column)] = start + COLUMN_WORDS
+        stream["column"] += 1
 
     def columns_in(frame, row, last):
         while (frame, row, last) not in column_in:
@@ -210,7 +224,7 @@ def simulate(blocks_wide, blocks_high, frames, ring=FULL_RING, search=210):
         by, bx = divmod(index, blocks_wide)
         needed = min(16 * bx + 43, width - 1)
         if needed == width - 1:
-            needed = width + 3
+            needed = width
         earliest = columns_in(frame, by, needed) + ENCODE_DELAY
         if n > 0:
             earliest = max(earliest, last_word[n - 1] + BLOCK_PERIOD, last_word[n - 1] + TILE_WORDS)
@@ -223,6 +237,7 @@ def simulate(blocks_wide, blocks_high, frames, ring=FULL_RING, search=210):
         if n > 0:
             start = max(start, search_end[n - 1])
         search_end.append(start + search)
+        released.append(start + RING_FREE)
         if index == blocks - 1:
             strobe.append(earliest + STATUS_LATENCY)
     return last_word, search_end, strobe
@@ -280,6 +295,15 @@ def main():
     print(f"frame time {figures['frame']} cycles (bound {FRAME_BOUND})")
     if figures["within"] != BLOCK_PERIOD:
         failures.append("interval within a row")
+    if figures["row_start"] != BLOCK_PERIOD:
+        failures.append("interval at row starts")
+
+    # every width, three block rows
+    longest = max(max(frame_figures(wide, 3, search=VECTOR_READY)[key] for key in ("within", "row_start"))
+                  for wide in range(2, 121))
+    print(f"frames 2 to 120 blocks wide and 3 high: longest interval between vectors within a frame {longest}")
+    if longest != BLOCK_PERIOD:
+        failures.append("interval in narrow frames")
     if figures["frame"] > FRAME_BOUND:
         failures.append("frame time")
     if figures["ready"] > VECTOR_LATENCY - 2:

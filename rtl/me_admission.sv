@@ -27,7 +27,9 @@ module me_admission #(
   output logic [7:0]  snap_threshold,
 
   input  logic        ref_idle,
+  input  logic        ref_flush_done,
   input  logic [11:0] ref_written,
+  input  logic        ref_older_written,
   input  logic [4:0]  half_room,
   input  logic [4:0]  quarter_room,
   input  logic        tile_idle,
@@ -217,7 +219,7 @@ module me_admission #(
       index  = wrap ? index - 5'd14 : index;
       column = !ref_open ? 11'd0 : wrap ? ref_column + 11'd1 : ref_column;
       if ((k == 0) && ref_first) begin
-        ref_allowed[k] = ref_idle && (ref_open ? (ref_limit >= 13'sd0) : strobe_clear);
+        ref_allowed[k] = ref_open ? (ref_flush_done && (ref_limit >= 13'sd0)) : (ref_idle && strobe_clear);
       end else begin
         ref_allowed[k] = wrap ? next_open : here_open;
       end
@@ -331,7 +333,7 @@ module me_admission #(
 
   assign row_lead        = ref_rows - tile_rows;
   assign need            = (tile_bx + 7'd2 >= snap_wide) ? 12'(last_column) + 12'd5 : {1'b0, tile_bx, 4'd0} + 12'd44;
-  assign columns_written = (row_lead != 3'd0) ? !row_lead[2] : (ref_written >= need);
+  assign columns_written = (row_lead != 3'd0) ? (!row_lead[2] && ref_older_written) : (ref_written >= need);
   assign last_allowed    = columns_written && (since_push >= 8'd237) && (vectors_owed != 2'd3) && tile_idle;
 
   logic [3:0] tile_allowed;

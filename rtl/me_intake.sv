@@ -73,7 +73,9 @@ module me_intake (
   logic [6:0]  snap_wide;
   logic [7:0]  snap_threshold;
   logic        ref_idle;
+  logic        ref_flush_done;
   logic [11:0] ref_written;
+  logic        ref_older_written;
   logic [4:0]  half_room;
   logic [4:0]  quarter_room;
   logic        tile_idle;
@@ -104,7 +106,9 @@ module me_intake (
     .snap_wide          (snap_wide),
     .snap_threshold     (snap_threshold),
     .ref_idle           (ref_idle),
+    .ref_flush_done     (ref_flush_done),
     .ref_written        (ref_written),
+    .ref_older_written  (ref_older_written),
     .half_room          (half_room),
     .quarter_room       (quarter_room),
     .tile_idle          (tile_idle),
@@ -158,7 +162,9 @@ module me_intake (
     .quarter_wr_data (quarter_wr_data),
     .quarter_wr_mask (quarter_wr_mask),
     .idle            (ref_idle),
+    .flush_done      (ref_flush_done),
     .written         (ref_written),
+    .older_written   (ref_older_written),
     .half_room       (half_room),
     .quarter_room    (quarter_room)
   );

@@ -66,6 +66,7 @@ module me_ltp #(
   // half stage
   logic [1:0][7:0] half_word;
   logic            half_edge;
+  logic            half_repeat;
   logic            half_quarter;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,6 +75,7 @@ module me_ltp #(
       half_word    <= '0;
       half_index   <= '0;
       half_edge    <= 1'b0;
+      half_repeat  <= 1'b0;
       half_quarter <= 1'b0;
       half_tag     <= '0;
     end else if (advance) begin
@@ -82,6 +84,7 @@ module me_ltp #(
         half_word    <= half_pixel;
         half_index   <= word_index;
         half_edge    <= edge_line;
+        half_repeat  <= repeat_line;
         half_quarter <= quarter_line;
         half_tag     <= word_tag;
       end
@@ -109,12 +112,16 @@ module me_ltp #(
     .code        (half_code)
   );
 
-  // 2x2 decimation to quarter resolution
-  logic [7:0] quarter_pixel;
+  // 2x2 decimation to quarter resolution; a repeated line stands for two equal half
+  // columns, so its half column is paired with itself
+  logic [1:0][7:0] quarter_left;
+  logic [7:0]      quarter_pixel;
+
+  assign quarter_left = half_repeat ? half_present : half_previous;
 
   always_comb begin
     logic [9:0] sum;
-    sum = 10'(half_previous[0]) + 10'(half_previous[1]) + 10'(half_present[0]) + 10'(half_present[1]);
+    sum = 10'(quarter_left[0]) + 10'(quarter_left[1]) + 10'(half_present[0]) + 10'(half_present[1]);
     quarter_pixel = sum[9:2];
   end
 

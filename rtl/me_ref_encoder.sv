@@ -1,6 +1,6 @@
 module me_ref_encoder #(
-  parameter int HALF_DEPTH    = 16,
-  parameter int QUARTER_DEPTH = 12
+  parameter int HALF_DEPTH    = 24,
+  parameter int QUARTER_DEPTH = 24
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -28,7 +28,9 @@ module me_ref_encoder #(
   output logic [31:0]      quarter_wr_mask,
 
   output logic             idle,
+  output logic             flush_done,
   output logic [11:0]      written,
+  output logic             older_written,
   output logic [4:0]       half_room,
   output logic [4:0]       quarter_room
 );
@@ -56,6 +58,7 @@ module me_ref_encoder #(
   logic        row_done;
   logic        flushing;
   logic        flush_issue;
+  logic        flush_entry;
 
   assign step_index = (s0_index == 4'd13) ? 4'd0 : s0_index + 4'd1;
   assign step_line  = (s0_index == 4'd13) ? s0_line + 11'd1 : s0_line;
@@ -84,41 +87,45 @@ module me_ref_encoder #(
       if (word_valid) begin
         s0_word <= word;
       end
-      if (word_valid || flush_issue) begin
+      if (word_valid) begin
         s0_line          <= restart ? 11'd0 : step_line;
         s0_index         <= restart ? 4'd0 : step_index;
-        s0_repeat        <= !word_valid;
-        s0_edge          <= word_valid && (word_first || (s0_edge && (s0_index != 4'd13)));
+        s0_repeat        <= 1'b0;
+        s0_edge          <= word_first || (s0_edge && (s0_index != 4'd13));
         s0_full          <= !restart && step_full;
         s0_half_write    <= !restart && step_half_write;
         s0_quarter_write <= !restart && step_quarter_write;
+      end else if (flush_issue) begin
+        s0_line          <= last_column + 11'd4;
+        s0_index         <= step_index;
+        s0_repeat        <= 1'b1;
+        s0_edge          <= 1'b0;
+        s0_full          <= 1'b1;
+        s0_half_write    <= 1'b1;
+        s0_quarter_write <= 1'b1;
       end
     end
   end
 
-  // row-end flush: four copies of the last column, paced by the queues
-  logic [1:0] copy;
-  logic       flush_half;
-  logic       flush_quarter;
+  // row-end flush: the four copies of the last column (raw columns Wp to Wp+3) are equal, so
+  // one line of them, counted as column Wp+3, writes the full, half and quarter codes that
+  // the four lines would, paced by the queues
   logic [4:0] half_owed;
   logic [4:0] quarter_owed;
 
-  assign flush_half    = (copy == 2'd1) && (step_index >= 4'd2);
-  assign flush_quarter = (copy == 2'd3) && (step_index >= 4'd2);
-  assign flush_issue   = flushing && !word_valid
-                      && (half_owed + 5'(flush_half) <= 5'(HALF_DEPTH))
-                      && (quarter_owed + 5'(flush_quarter) <= 5'(QUARTER_DEPTH));
+  assign flush_entry = (step_index >= 4'd2);
+  assign flush_issue = flushing && !word_valid
+                    && (half_owed + 5'(flush_entry) <= 5'(HALF_DEPTH))
+                    && (quarter_owed + 5'(flush_entry) <= 5'(QUARTER_DEPTH));
+  assign flush_done  = !flushing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flushing <= 1'b0;
-      copy     <= '0;
     end else if (word_valid && row_done) begin
       flushing <= 1'b1;
-      copy     <= '0;
     end else if (flush_issue && (step_index == 4'd13)) begin
-      flushing <= (copy != 2'd3);
-      copy     <= copy + 2'd1;
+      flushing <= 1'b0;
     end
   end
 
@@ -222,10 +229,11 @@ module me_ref_encoder #(
     end
   end
 
-  // queue depths follow the search schedule: the coarse pass holds the quarter port for 48
-  // cycles, enough to span the twelve codes of a quarter column, and the half pass frees the
-  // half ports one cycle in five for 50 cycles while two odd columns bring 24 words a macro,
-  // so 12 and 16 entries keep the stream at full rate through both passes
+  // queue depths follow the search schedule. a row end falls in the coarse pass, which holds
+  // the quarter port for 48 cycles, and the quarter queue then takes the codes of the last
+  // column and of the flush line, 24 entries. the half pass can hold the half ports for all
+  // of its 60 cycles while the stream brings up to 28 half entries, and 24 entries keep the
+  // stream's loss within the spare cycles of a row start
 
   // half queue: one entry is the two codes of a word, one for each macro; row group and
   // slot of the head are counted on the way out, twelve entries a column
@@ -346,10 +354,16 @@ module me_ref_encoder #(
   assign quarter_room     = 5'(QUARTER_DEPTH) - quarter_owed;
 
   // written columns of the row: a column counts once its last word is coded and the
-  // last queued codes of every column up to it have been written
+  // last queued codes of every column up to it have been written. a row can start while
+  // the queues still hold the end of the row before, so marks queued before the start
+  // are counted apart and do not advance the new row
   logic [11:0] coded;
   logic [1:0]  half_marks;
   logic [1:0]  quarter_marks;
+  logic [1:0]  half_older;
+  logic [1:0]  quarter_older;
+  logic [1:0]  half_marks_next;
+  logic [1:0]  quarter_marks_next;
   logic [11:0] half_next;
   logic [11:0] quarter_next;
   logic        half_mark_in;
@@ -362,6 +376,9 @@ module me_ref_encoder #(
   assign quarter_mark_in  = s0_quarter_entry && (s0_index == 4'd13);
   assign quarter_mark_out = quarter_pop && (quarter_head_group == 4'd11);
 
+  assign half_marks_next    = half_marks + 2'(half_mark_in) - 2'(half_mark_out);
+  assign quarter_marks_next = quarter_marks + 2'(quarter_mark_in) - 2'(quarter_mark_out);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coded         <= '0;
@@ -369,33 +386,45 @@ module me_ref_encoder #(
       quarter_marks <= '0;
       half_next     <= 12'd3;
       quarter_next  <= 12'd7;
+      half_older    <= '0;
+      quarter_older <= '0;
+      older_written <= 1'b1;
     end else begin
-      half_marks    <= half_marks + 2'(half_mark_in) - 2'(half_mark_out);
-      quarter_marks <= quarter_marks + 2'(quarter_mark_in) - 2'(quarter_mark_out);
-      if (word_valid && word_first) begin
-        coded        <= '0;
-        half_next    <= 12'd3;
-        quarter_next <= 12'd7;
+      half_marks    <= half_marks_next;
+      quarter_marks <= quarter_marks_next;
+      if (restart) begin
+        coded         <= '0;
+        half_next     <= 12'd3;
+        quarter_next  <= 12'd7;
+        half_older    <= half_marks_next;
+        quarter_older <= quarter_marks_next;
+        older_written <= (half_marks_next == '0) && (quarter_marks_next == '0);
       end else begin
         if (s0_valid && (s0_index == 4'd13)) begin
           coded <= 12'(s0_line) + 12'd1;
         end
-        if (half_mark_out) begin
+        if (half_mark_out && (half_older != '0)) begin
+          half_older <= half_older - 2'd1;
+        end else if (half_mark_out) begin
           half_next <= half_next + 12'd2;
         end
-        if (quarter_mark_out) begin
+        if (quarter_mark_out && (quarter_older != '0)) begin
+          quarter_older <= quarter_older - 2'd1;
+        end else if (quarter_mark_out) begin
           quarter_next <= quarter_next + 12'd4;
         end
+        older_written <= ((half_older == '0) || ((half_older == 2'd1) && half_mark_out))
+                      && ((quarter_older == '0) || ((quarter_older == 2'd1) && quarter_mark_out));
       end
     end
   end
 
   always_comb begin
     written = coded;
-    if ((half_marks != 2'd0) && (half_next < written)) begin
+    if ((half_marks != half_older) && (half_next < written)) begin
       written = half_next;
     end
-    if ((quarter_marks != 2'd0) && (quarter_next < written)) begin
+    if ((quarter_marks != quarter_older) && (quarter_next < written)) begin
       written = quarter_next;
     end
   end
