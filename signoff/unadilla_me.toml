@@ -12,6 +12,9 @@ gds = "build/flow/unadilla_me/6_final.gds"
 
 [power]
 workload = "test=workload"
+# activity of the steady state only, from block 0 of the first frame to block 0 of the last
+from_ns = "steady_begin_ns"
+to_ns = "steady_end_ns"
 corner = "typ_1p20V_25C"
 
 [[mode]]
