@@ -46,10 +46,10 @@ are run 032's, on the RTL before the BIST change.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| block throughput | 240 cycles a block | 240 (`bench_block_cycles`) | bench, run `workload` |
+| block throughput | 240 cycles a block | 240 (`bench_block_cycles`, the longest interval between consecutive blocks of a frame, row starts included, in five full-rate frames of 10x4); 240 in the 2-, 4- and 5-wide frames of the run `edges` | bench, runs `workload` and `edges` (RTL of commit c3cc472) |
 | vector latency | at most 720 cycles, the same for every block | 700, spread 0 | bench, every run with `mv_ready` high |
 | flow control | at most three vectors owed, both streams stall while `mv_ready` is low | three at most; both streams stall while `mv_ready` is low, with either owner | bench, run `backpressure` (a hold with the streams paused and one with them running) |
-| 1080p frame time | within 2,000,000 cycles | 1,959,082 | `model/schedule.py` |
+| 1080p frame time | within 2,000,000 cycles | 1,959,085, with one block every 240 cycles across row starts for every width from 2 to 120 blocks | `model/schedule.py` |
 | search schedule | at most 216 cycles a block | 214 | `model/schedule.py`, scheduler RTL |
 | core clock, slow corner | 8.333 ns, 0.25 ns setup uncertainty, 5% OCV | `me_core` +0.0556 ns; top +0.545 ns; flat +0.064 ns, every mode and corner met | run 032 |
 | hold | 0.05 ns uncertainty | met inside each level at every corner (partition +0.0817 ns, top +0.043 ns) and in flat timing (+0.025 ns, fast) | run 032 |
