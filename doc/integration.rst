@@ -299,7 +299,9 @@ The top's analysis is thus fed at 414 crossings on VDD_ME, 420 on VSS and 276
 on VDD, and the partition's own analysis at the same VDD_ME and VSS crossings
 within its outline, 414 on each net (run 032). ``make power-sources`` derives
 both sets from the routed DEFs. The analysis is static, at the power of the
-bench's workload at the typical corner, with the crossings as ideal sources:
+bench's workload at the typical corner, with the crossings as ideal sources. The
+power comes from the workload's steady state, full-rate traffic of textured frames
+from the first block of its first frame to the first block of its last:
 
 ============  ======  ============  ==================  =========
 level         net     power         worst drop          limit
@@ -311,7 +313,9 @@ me_core       VDD_ME  119.2 mW      0.059% (0.702 mV)   1.2%
 me_core       VSS     119.2 mW      0.070% (0.839 mV)   1.2%
 ============  ======  ============  ==================  =========
 
-These are the figures of run 032. The limits share 1.6% of the supply between
+These are the figures of run 032, whose workload was three frames of 8x3 blocks with a
+flat patch, averaged over the whole run with its reset and wake-up, so they were taken
+at a lower power than the steady state now used. The limits share 1.6% of the supply between
 the levels, which is 2% at 1.25 times the workload's power (Unadilla-ME
 specification, Budgets).
 
@@ -527,7 +531,8 @@ clock tree arc       Run 032's top view gives ``clk`` a clock tree path of 1.047
                      an earlier top netlist than the one that run 032 signed off. On run 032's own
                      files the same script reads 3.551 ns at the slow corner.
 power                The power of Supplies is given at the typical corner only, from the activity of
-                     the bench's workload run without cell delays, so glitch power is left out.
+                     the bench's workload run over its steady state, without cell delays, so glitch
+                     power is left out.
 IR drop              The analysis is static, at the typical corner's power, with each crossing an
                      ideal source. The chip's TopMetal2 straps, their vias, the package and dynamic
                      drop are outside it. The top's analysis draws the partition's power at its
