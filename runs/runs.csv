@@ -112,3 +112,7 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 035,me_core,1c9ed15,ECO round 0 extraction (17 electrical misses),,,,-0.724,,-0.013,,0,035-sram-pin-diodes.rst
 035,me_core,1c9ed15,"ECO, two rounds (25 clock delay buffers on 16 registers; no u_bist endpoint)",,,,0.053,,0.076,,0,035-sram-pin-diodes.rst
 035,unadilla_me,1c9ed15,"stricter antenna count on the top GDS with me_core merged (201.7 against 220)",,,,,,,,0,035-sram-pin-diodes.rst
+036,me_core,bf026c1,synthesis (RTL repairs),72053,,,,,,,,036-rtl-repairs.rst
+036,me_core,bf026c1,"placed, scanned and clock tree (8 chains of 1,375 to 1,376)",,,,-0.020,-0.020,0.051,,,036-rtl-repairs.rst
+036,me_core,bf026c1,global route with repairs and 976 diodes at SRAM inputs (71 overflowing edges),,,,-0.354,-1.509,0.100,71,,036-rtl-repairs.rst
+036,me_core,bf026c1,"detailed route, two antenna rounds (279 diodes)",,,,-0.373,-2.685,-0.086,,0,036-rtl-repairs.rst

@@ -1,0 +1,134 @@
+RTL repairs and a new layout
+============================
+
+Six faults of the RTL were found at the top's pins, and two of the bench's figures
+measured less than the specification asks. This run records the repairs, the bench
+runs that failed before them, and the new layout of both levels from the repaired RTL.
+The machine's build folder of runs 034 and 035 was gone at the start, so the layout is
+built from an empty build folder at commit bf026c1 (the RTL of every later commit of
+this run is the same).
+
+Faults and the runs that found them
+-----------------------------------
+
+Each fault has a check in the bench that failed on the RTL before its repair and passes
+after it. The commits that change the RTL name the run.
+
+=====================================  ==========================  ==========================================================
+fault                                  run, failing line           repair
+=====================================  ==========================  ==========================================================
+a first start of frame transferred     ``power``: frame 18         frames go to the core only when it ran in the cycle of
+in the first cycle of ON is lost,      unfinished, 143 of 576      their grant (``me_sequencer``, commit ac99faf)
+both streams stop                      tile words, no vector
+tiles three frames ahead of the        ``power``: frame 14 block   a stream two frames ahead waits at its next start
+reference: the third owner is          0 06740300, expected        (``me_ownership``, commit 09cbf45)
+dropped                                06e00d09, then a hang
+``presetn`` between a core frame's     ``power``: ``vdd_me_req``   each pending owner carries the frame size of the first
+two starts: SLEEP for good             high 33 cycles after the    start (``me_ownership``, ``me_edge_stage``, 09cbf45)
+                                       frame owed nothing
+``STATUS`` read around the release     ``reset_apb``: reads from   the status copy on the ``pclk`` side is not reset
+of ``presetn`` gives 0                 -2 to 4 read 00000000       (``me_status_cdc``, commit 39bc900)
+an event counted before ``presetn``    ``reset_apb``:              the ``pclk`` side of the event crossing is not reset
+counted again after it                 ``FRAME_COUNT`` 1 after     (``me_event_cdc``, 39bc900)
+                                       the release, 11 of 18
+                                       offsets
+254 to 306 cycles between blocks at    ``workload``: 260,          one flush line for the four copies of the last column,
+row starts                             ``edges``: 294              the next row granted after it, deeper write queues
+                                                                   (``me_ref_encoder``, ``me_admission``, ``me_ltp``,
+                                                                   commit bf026c1)
+=====================================  ==========================  ==========================================================
+
+The ON-entry sweep of ``power`` places each frame's first start 16 to 22 cycles after
+``vdd_me_good`` rises at the pin. Before the repair the start at 19, the first cycle of
+ON, was lost with each order of the two starts. After it::
+
+    NOTE ON entry, ref_sof first, first start and owner: 16:e 17:e 18:e 19:e 23:c 23:c 23:c
+
+The starts planned at 20 to 22 wait at the pins, with ready low, until the core's intake
+is out of its reset.
+
+Row starts
+----------
+
+The reference coder flushed each row with four copies of its last column, 56 cycles taken
+only where the stream left a cycle free, and the first word of the next row waited until
+both write queues had drained. At one row start of a 16x3 frame the gate for the row's
+last columns opened at cycle 20135, the flush ran from 20181 to 20237, the queues were
+empty at 20244 and the first word came at 20247, and block 0's last tile word was taken
+270 cycles after the previous block's. The four copies are equal, so one line of 14 words
+now writes the codes of all four, the next row is granted as soon as that line is in the
+coder, and the half and quarter write queues hold 24 entries (16 and 12 before). Largest
+spacing between tile last words, both streams at full rate, three frames of W x 3::
+
+    W        2    3    4    7   11   14   16   120x68
+    before 271  266  272  260  240  260  270  260
+    after  240  240  240  240  240  240  240  240
+
+The cycle model now has the flush line and the row start, and gives 1,959,085 cycles for
+a 1080p frame at full rate (1,959,082 before, without the flush). The repair adds 453 flop
+bits, nearly all queue entries.
+
+Bench figures
+-------------
+
+``block_cycles`` was taken only between vectors of one block row. It now takes every
+interval between consecutive blocks of a frame, row starts included, and the runs
+``workload`` and ``edges`` fail on any interval over 240. The run ``workload`` plays five
+full-rate frames of 10x4 blocks, textured everywhere, and prints ``steady_begin_ns`` and
+``steady_end_ns`` (8,329 and 351,148 ns), the window from which both levels' sign-off
+takes the activity for power and IR drop.
+
+On the repaired RTL::
+
+    PASS  bench        16 of 16 items passed        (unadilla_me; me_core 15 of 15)
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: bench_block_cycles=240 bench_latency_cycles=700 bench_latency_spread_cycles=0
+
+The same mutants survive as on the frozen RTL. The Icarus four-state and power-cycle
+runs pass on the RTL.
+
+The partition's layout
+----------------------
+
+A first start of the partition's flow at commit 3f3f630 (the RTL before the row-start
+repair) reached global routing and was stopped when that repair changed the partition.
+The flow was started again at commit bf026c1, on eight threads for OpenROAD and four for
+Yosys, on a machine otherwise running the sign-off's function checks and the CI parts::
+
+    stage            time      setup WNS   TNS        hold
+    synthesis         127 s    (72,053 cells)
+    global place      542 s
+    resize            936 s    -7.941 (electrical repair only)
+    detailed place    219 s    +0.112      0.000      -0.566
+    scan               19 s    8 chains of 1,375 to 1,376 flops
+    clock tree        304 s    -0.020      -0.020     +0.051
+    global route     3858 s    -0.354      -1.509     +0.100
+    detailed route   4812 s    -0.373      -2.685     -0.086 (the stage's own estimate)
+
+The row-start repair added 436 flops to the chains (1,321 a chain in run 035). Global
+routing left 71 overflowing edges (42 in run 035), in two groups at the mouths of the west
+column's channels, and its repair ended at -0.354 ns on 18 endpoints, the worst in
+``u_search/u_flash``. Before the repair the worst paths were again the vector-field read
+into ``u_search/u_candidates`` (-1.540 ns). Detailed routing ended with 0 violations after
+two antenna rounds::
+
+    [INFO GRT-0012] Found 155 antenna violations.
+    [INFO GRT-0015] Inserted 275 diodes.
+    [INFO GRT-0012] Found 4 antenna violations.
+    [INFO GRT-0015] Inserted 4 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+
+The ECO stage started on the routed partition at 21:59 and was still running when this
+record was written.
+
+Not run
+-------
+
+The partition's ECO, final stage and views, the top's flow, both sign-offs and the
+project's scripts on the routed levels (hand-off, flat timing, utilization, scan shift,
+four-state and power cycle on the netlists, the stricter antenna count, BIST on the
+netlists) have not been run on the repaired RTL. The power and IR drop on the steady
+workload are therefore not yet measured. The BIST_FAIL half of the ``presetn`` read
+sweep reads 0 in every RTL run, since no RTL run can make BIST fail, so only the STATUS
+half can show a stale copy.
