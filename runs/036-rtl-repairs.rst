@@ -119,8 +119,19 @@ two antenna rounds::
     [INFO GRT-0015] Inserted 4 diodes.
     [INFO ANT-0002] Found 0 net violations.
 
-The ECO stage started on the routed partition at 21:59 and was still running when this
-record was written.
+The ECO stage started on the routed partition and had run three rounds when this record
+was written::
+
+    round 0: missed 15 -0.532 -0.055
+    round 1: missed 0 -0.447 0.075
+    round 2: missed 0 -0.086 0.085
+
+The worst paths are again the vector-field read into ``u_search/u_candidates``
+(``_1502_`` to ``_1506_``), through a ``sg13g2_nand3_1`` that drives a 0.32 pF wire
+(0.85 ns) after round 0. Clock delays on those registers were not kept, because their
+setup stayed negative, and ``repair_design`` and ``repair_timing`` stopped on
+``u_search/u_vector_field/net49175`` and ``net49176`` and eight nets of ``u_window``,
+which were kept as they are. A fourth round was routing when this record was written.
 
 Not run
 -------
