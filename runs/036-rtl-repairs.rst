@@ -119,24 +119,26 @@ two antenna rounds::
     [INFO GRT-0015] Inserted 4 diodes.
     [INFO ANT-0002] Found 0 net violations.
 
-The ECO stage started on the routed partition and had run three rounds when this record
-was written::
+The ECO stage ran four extractions on the routed partition::
 
     round 0: missed 15 -0.532 -0.055
     round 1: missed 0 -0.447 0.075
     round 2: missed 0 -0.086 0.085
+    round 3: missed 0 -0.100 0.085
+    round 3: no better than round 2 (0 misses, -0.086 ns), whose database is kept
 
 The worst paths are again the vector-field read into ``u_search/u_candidates``
 (``_1502_`` to ``_1506_``), through a ``sg13g2_nand3_1`` that drives a 0.32 pF wire
 (0.85 ns) after round 0. Clock delays on those registers were not kept, because their
 setup stayed negative, and ``repair_design`` and ``repair_timing`` stopped on
 ``u_search/u_vector_field/net49175`` and ``net49176`` and eight nets of ``u_window``,
-which were kept as they are. A fourth round was routing when this record was written.
+which were kept as they are. The final stage then wrote the partition from round 2's
+database in 66 s. Its setup miss of -0.086 ns at the slow corner is the next work.
 
 Not run
 -------
 
-The partition's ECO, final stage and views, the top's flow, both sign-offs and the
+The closure of the partition's -0.086 ns, its views, the top's flow, both sign-offs and the
 project's scripts on the routed levels (hand-off, flat timing, utilization, scan shift,
 four-state and power cycle on the netlists, the stricter antenna count, BIST on the
 netlists) have not been run on the repaired RTL. The power and IR drop on the steady

@@ -116,4 +116,4 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 036,me_core,bf026c1,"placed, scanned and clock tree (8 chains of 1,375 to 1,376)",,,,-0.020,-0.020,0.051,,,036-rtl-repairs.rst
 036,me_core,bf026c1,global route with repairs and 976 diodes at SRAM inputs (71 overflowing edges),,,,-0.354,-1.509,0.100,71,,036-rtl-repairs.rst
 036,me_core,bf026c1,"detailed route, two antenna rounds (279 diodes)",,,,-0.373,-2.685,-0.086,,0,036-rtl-repairs.rst
-036,me_core,bf026c1,"ECO, three rounds, not met (round 2: no electrical miss)",,,,-0.086,,0.085,,0,036-rtl-repairs.rst
+036,me_core,bf026c1,"ECO, three repair rounds, not met (round 2 kept: no electrical miss)",,,,-0.086,,0.085,,0,036-rtl-repairs.rst

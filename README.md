@@ -37,10 +37,11 @@ and LVS clean) and on `unadilla_me`, its `levels` check included (setup +0.545 n
 On the repaired RTL the bench's 12 runs, coverage and mutants pass at both levels, and
 the four-state and power-cycle runs pass on the RTL. Run 036 lays out both levels from
 that RTL in an empty build folder. Its partition is routed with no DRC or antenna
-violation, and its ECO reached -0.086 ns setup and +0.085 ns hold at its extraction
-after three rounds, with no electrical miss; a fourth round was running when this was
-written. The partition's final stage, the top's flow, both
-sign-offs and the project's scripts on the routed levels follow. Until they have passed,
+violation. Its ECO kept the best of three repair rounds, -0.086 ns setup at the slow
+corner and +0.085 ns hold with no electrical miss, the worst path the vector-field read
+into `u_search/u_candidates`, and the final stage wrote the partition from it. That miss
+is the next work. The partition's views, the top's flow, both sign-offs
+and the project's scripts on the routed levels follow. Until they have passed,
 the layout figures below are run 032's, on the RTL before these changes, and the power
 and IR figures were taken on the earlier, lighter workload.
 
