@@ -1,5 +1,6 @@
 source flow/load_late.tcl
 source flow/guides.tcl
+source flow/eco_detours.tcl
 
 # one step of the repair rounds on the routed database (flow/eco.sh): extract, or repair
 set step $::env(FLOW_ECO_STEP)
@@ -523,6 +524,9 @@ unset_case_analysis [get_ports scan_en]
 # put under 0 again (-0.032 ns), so the clock delays are tried first on the extraction.
 # they follow the electrical repairs: made ahead of repair_design, they stopped it with
 # EST-0104 (run 031).
+# detours on the failing paths are cut ahead of the setup repair, which sizes and buffers
+# a detour but keeps its route (flow/eco_detours.tcl)
+cut_detours $round
 set missing [find_timing_paths -path_delay max -corner slow -group_path_count 11 -endpoint_path_count 1 -slack_max 0]
 if {[llength $missing] && [llength $missing] <= 10} {
   delay_capture_clocks ${round}_early

@@ -103,7 +103,7 @@ $(FLOW_BUILD)/$(1)/6_route.odb: $(FLOW_BUILD)/$(1)/6_route.inputs
 
 # repairs on the extracted routed database in rounds, each with the nets that it touched
 # routed again, until an extraction meets the limits (flow/eco.sh)
-$(call flow_stamp,$(1),6_eco,routing|clock tree|constraints,$(FLOW_BUILD)/$(1)/6_route.odb flow/eco.sh flow/eco.tcl flow/guides.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc) $$(flow_$(1)_views))
+$(call flow_stamp,$(1),6_eco,routing|clock tree|constraints,$(FLOW_BUILD)/$(1)/6_route.odb flow/eco.sh flow/eco.tcl flow/eco_detours.tcl flow/guides.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc) $$(flow_$(1)_views))
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.inputs
 	$(call flow_run,$(1),6_eco,sh flow/eco.sh $(FLOW_OPENROAD))
 
