@@ -362,8 +362,8 @@ step  event                                                           ``STATUS``
 2     the next frame goes to the edge stage, while the core            bit 6 clear
       finishes its frame and sends the vectors and the strobe
       that it owes
-3     once both streams have passed and the core owes nothing, the     power state 0 (OFF),
-      partition clock stops and the clamps close, the partition        ``IRQ_STATUS`` bit 3
+3     once the core holds no frame and owes no vector and no strobe,  power state 0 (OFF),
+      the partition clock stops and the clamps close, the partition    ``IRQ_STATUS`` bit 3
       reset follows, and the sequencer enters OFF and lowers
       ``vdd_me_req``
 4     the load switch lowers ``vdd_me_good`` and removes VDD_ME       bit 2 clear
@@ -387,7 +387,8 @@ sequencer goes straight to OFF, lowers ``vdd_me_req`` and sets the power fault
 bit, and the vectors that the core owed are lost. With ``power_request`` still
 set, the sequencer wakes again as soon as it sees ``vdd_me_good`` low. The
 power fault bit stays set until software clears ``power_request`` and the
-sequencer is in OFF.
+sequencer is in OFF. A fault in SLEEP, where ``power_request`` is already 0,
+leaves the bit clear, and only ``IRQ_STATUS`` bit 3 shows the OFF.
 
 Clocks and resets
 -----------------
@@ -417,7 +418,7 @@ reset          block                                                 seen at the
                its frame and goes through SLEEP to OFF.              reaches OFF.
 =============  ====================================================  ===============================================
 
-After either reset, each stream's words are taken and dropped without vectors
+After ``rst_n``, each stream's words are taken and dropped without vectors
 until that stream's next start of frame. After ``presetn`` software writes the
 configuration and ``power_request`` again.
 
@@ -426,10 +427,20 @@ Frame-buffer controller
 
 The controller must follow the stream formats and rules of the interface
 specification. In particular it must choose the reference of frame k+1 only
-after frame k's ``stat_frame_done`` strobe, and send the frame before the
+after frame k's ``stat_frame_done`` strobe (a frame that ``rst_n`` or a power
+fault cuts has none, and is not waited for), and send the frame before the
 flash when ``stat_ref_hold`` is set with it. Pixels outside the frame must
 repeat the nearest edge pixel in the padded rows of reference columns and in
 tiles. Vector latency is guaranteed only while ``mv_ready`` stays high.
+
+After ``rst_n`` the controller starts both streams at the same frame. A frame
+that had started on one stream only before the reset, whether the reset cut it
+or the edge stage served it from its tiles, is not started on the other. The
+frame that the reset cut gets no vector and no strobe.
+
+After a power fault (Power sequencing), the rest of the core's frame is taken
+and dropped without vectors, and it gets no ``stat_frame_done``. The controller
+goes on with the next frame.
 
 Test
 ----
@@ -476,7 +487,9 @@ Software starts and reads it through APB:
 step  access
 ====  ==================================================================
 1     wait for power state 2 (ON) in ``STATUS`` and for the end of a frame,
-      since a start is taken only in ON with no frame in progress
+      since a start is taken only in ON with no frame in progress: every
+      frame started on either stream has had all its words taken, by the
+      core or the edge stage, and the core owes no vector and no strobe
 2     write 1 to ``IRQ_ENABLE`` bit 2 if the end is to raise ``irq``
 3     write 0x3 to ``CONTROL``, which sets ``bist_start`` and keeps
       ``power_request`` at 1 (0x2 would clear it and put the core to sleep)

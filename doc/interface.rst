@@ -32,7 +32,10 @@ port                   dir    width  clock   function
 ``stat_frame_done``    out    1      clk     one-cycle strobe after each frame
 ``stat_flash``         out    1      clk     the frame was a flash, valid with the strobe
 ``stat_ref_hold``      out    1      clk     send the pre-flash frame as the next reference, valid with the strobe
-``stat_active``        out    1      clk     vectors come from the search (the core owns the tile stream)
+``stat_active``        out    1      clk     vectors come from the search (the core owns the tile stream);
+                                             changes in the third cycle after a ``tile_sof`` transfer at
+                                             the pins and falls when the partition stops. ``STATUS``
+                                             bit 6 follows it through the status crossing
 ``paddr``              in     12     pclk    APB address
 ``psel``               in     1      pclk    APB select
 ``penable``            in     1      pclk    APB enable
@@ -101,7 +104,10 @@ vector after its tile          exactly 700 cycles after the tile's last word
 spacing of tile last words     at least 240 cycles
 vectors owed                   at most three
 reference of frame k+1         not taken before frame k's ``stat_frame_done``
-``mv_ready`` low               both input streams stall, latency not guaranteed
+``mv_ready`` low               both input streams stall: no input word is taken in the second
+                               cycle after a cycle with ``mv_ready`` low. Latency is not
+                               guaranteed; only vectors wait, and ``stat_frame_done`` keeps its
+                               300 cycles
 =============================  =========================================================
 
 The last word of a tile is taken only when the reference columns that the
@@ -126,7 +132,9 @@ its release, while the release passes the reset synchronizer. A transfer in
 that time gets more wait states and is then served.
 ``pslverr`` is raised in the last cycle of a transfer to an address outside
 the map, a write to a read-only register, or a frame size out of range (the
-register then keeps its value). It is low at all other times.
+register then keeps its value). It is low at all other times. Bits outside the
+listed fields read 0 and are ignored on writes. A ``FRAME_SIZE`` write is
+judged on its two fields alone.
 
 =======  ===============  ======  ==========================================================
 offset   register         access  fields (reset value)
@@ -152,14 +160,19 @@ and ``u_mv0..3``. ``irq`` is the OR of the ``IRQ_STATUS`` bits that are
 enabled.
 
 ``FRAME_SIZE``, ``THRESHOLD`` and ``FLASH`` reach the ``clk`` domain as one
-copy, taken a few cycles after each write, and the core takes its own
-snapshot of that copy at each frame start. A change written in the middle of a
-frame therefore takes effect at the next frame. Frame size must be written
+copy. Every write reaches the ``clk`` domain within four ``clk`` cycles after
+the end of its transfer. The core takes its own snapshot of that copy at the
+frame's first start of frame on either stream, for both streams. A change
+written in the middle of a frame therefore takes effect at the next frame. Frame size must be written
 before a frame starts and left unchanged until its ``stat_frame_done``.
 
-A ``bist_start`` write is taken in the ON state with no frame in progress and
-ignored otherwise. While BIST runs, the core takes no stream word. BIST
-overwrites every macro, so the next frame starts without a temporal candidate.
+A ``bist_start`` write is taken in the ON state with no frame in progress:
+every frame started on either stream has had all its words taken, by the core
+or the edge stage, and the core owes no vector and no strobe. It is ignored
+otherwise. While BIST runs, the core takes no stream word. BIST overwrites
+every macro, so the next frame starts without a temporal candidate. A
+power-down does not wait for BIST. A BIST cut by it sets neither done, pass
+nor ``IRQ_STATUS`` bit 2.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -169,12 +182,17 @@ case                                                 outcome
 ===================================================  ============================================
 write to ``IRQ_STATUS`` in the cycle an event sets   the event's bit stays set
 a bit
-two writes to configuration within the crossing      the ``clk`` side ends with the last value
-time
+two writes to configuration within four ``clk``      the ``clk`` side ends with the last value
+cycles
 ``power_request`` falls and rises before OFF         the sequencer goes through OFF and wakes
                                                      again once ``vdd_me_good`` has been low
 ``bist_start`` while BIST runs                       ignored
 ``ref_sof`` and ``tile_sof`` in the same cycle       both go to the same owner
+``power_request`` cleared in WAKE                    the sequencer still enters ON once
+                                                     ``vdd_me_good`` is up and its 16 cycles
+                                                     have passed, then goes through SLEEP to
+                                                     OFF. Without ``vdd_me_good`` it stays in
+                                                     WAKE with ``vdd_me_req`` high
 ===================================================  ============================================
 
 Power states
@@ -196,11 +214,12 @@ The sequencer leaves OFF for WAKE only when ``power_request`` is set and the
 synchronized ``vdd_me_good`` has been seen low since OFF was entered, so a
 quick off and on request never wakes the core on the old level of
 ``vdd_me_good``. It leaves WAKE for ON 16 cycles after the clock starts, and
-ON for SLEEP when ``power_request`` is cleared. SLEEP ends in OFF once both
-streams have passed to the edge stage and the core owes no vector and no
-strobe. If ``vdd_me_good`` falls in WAKE after it was seen high, in ON or in
-SLEEP, the sequencer goes straight to OFF and sets the power fault bit. The
-vectors that the core owed are then lost.
+ON for SLEEP when ``power_request`` is cleared. SLEEP ends in OFF once the
+core holds no frame and owes no vector and no strobe. If ``vdd_me_good`` falls
+in WAKE after it was seen high, in ON or in SLEEP, the sequencer goes straight
+to OFF and sets the power fault bit. The vectors that the core owed are then
+lost. The rest of the core's frame is taken and dropped without vectors, and
+it gets no ``stat_frame_done``. The controller goes on with the next frame.
 
 Ownership changes once a frame. At the first start of frame on either stream,
 the frame is given to the core in ON and to the edge stage in every other
@@ -236,6 +255,16 @@ event               effect
                     registers keep their values. After release the ``clk`` side takes a
                     fresh copy of the configuration, and if ``power_request`` is set the
                     sequencer wakes the core again once ``vdd_me_good`` has been seen low.
+                    ``rst_n`` clears the power fault bit, and its forced OFF does not set
+                    ``IRQ_STATUS`` bit 3. An event in the last two ``clk`` cycles and one
+                    ``pclk`` cycle before ``rst_n`` (frame done, flash, BIST done, power
+                    state reached) may be missing from ``IRQ_STATUS`` and ``FRAME_COUNT``.
+                    ``STATUS`` and ``BIST_FAIL`` read 0 while ``rst_n`` is asserted and for
+                    up to seven ``pclk`` cycles after its release. After ``rst_n`` the
+                    controller starts both streams at the same frame. A frame that had
+                    started on one stream only before the reset, whether the reset cut it
+                    or the edge stage served it from its tiles, is not started on the
+                    other. The frame that the reset cut gets no vector and no strobe.
 ``presetn`` alone   The APB registers take their reset values and ``pready`` is low until
                     three cycles after release. The ``clk`` side then takes the reset configuration, and
                     because ``power_request`` is now 0 a running core finishes its frame
@@ -247,7 +276,7 @@ event               effect
                     from the first transfer after the release.
 ==================  ===========================================================================
 
-After a reset, each stream's words are taken and dropped without vectors until
+After ``rst_n``, each stream's words are taken and dropped without vectors until
 that stream's next start of frame. A transfer in the first cycle after either
 reset ends is served normally.
 
