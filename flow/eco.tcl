@@ -544,6 +544,10 @@ repair_electrical
 buffer_violating_drivers electrical_${round}_late
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
+# the buffers of that repair are sized for setup once more: in run 036's first try its
+# fanout repair put a sg13g2_buf_1 on the worst path in each round, after the setup repair
+# had met the estimate (+0.032 and +0.069 ns, then -0.501 and -0.405 ns)
+repair_past_partial_routes [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal]
 
 # clock nets over the slew limit at the typical corner in the last extraction. a driver
 # is sized up within the tree's buffers, and a driver of the largest size gets a copy

@@ -19,6 +19,12 @@
 set detour_min_um 300.0
 set detour_ratio 3.0
 set detour_inverter sg13g2_inv_4
+# a net that feeds a cut takes one more load: one at Liberty's fanout limit of 8 is not
+# used, since the electrical repair after the setup repair then put a sg13g2_buf_1 on it
+# (run 036's first try: u_window/fanout63134 and fanout63175 on the worst path, which
+# fell from +0.069 ns on the estimate to -0.440 ns)
+set detour_max_loads 8
+set detour_rejected [dict create]
 
 proc detour_cell_kind {inst} {
   # buffer, inverter or other; hold delay cells and the clock tree are left alone
@@ -44,7 +50,7 @@ proc detour_distance {a b} {
 
 # the cut of one path, or an empty list: {driver-net cell inverted travel direct endpoint}
 proc detour_of_path {path} {
-  global detour_min_um detour_ratio
+  global detour_min_um detour_ratio detour_max_loads
   set drivers {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -65,6 +71,13 @@ proc detour_of_path {path} {
     lassign [lindex $drivers $a] a_iterm a_inst a_place
     set a_net [$a_iterm getNet]
     if {$a_net eq "NULL" || [$a_net isDoNotTouch]} continue
+    set loads 0
+    foreach iterm [$a_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= $detour_max_loads} continue
     set travel 0.0
     set inverted 0
     set previous $a_place
@@ -101,7 +114,7 @@ proc cut_detours_once {tag} {
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
       -slack_max $eco_setup_margin] {
     set cut [detour_of_path $path]
-    if {[llength $cut] && ![dict exists $cuts [lindex $cut 1]]} {
+    if {[llength $cut] && ![dict exists $cuts [lindex $cut 1]] && ![dict exists $::detour_rejected [lindex $cut 1]]} {
       dict set cuts [lindex $cut 1] $cut
     }
   }
@@ -149,6 +162,10 @@ proc cut_detours_once {tag} {
         odb::dbNet_destroy $net
       }
       $input connect $old_net
+      # not tried again in a later pass, whose worst slack would already count the change
+      # that this one undid (the undone connection leaves the source net's parasitics
+      # to be estimated again)
+      dict set ::detour_rejected $cell 1
       continue
     }
     puts [format "eco: detour at %s cut, fed from %s%s: %.0f um of wire to %.0f, slack at %s %.3f to %.3f ns" \
