@@ -1,6 +1,6 @@
 source flow/load_late.tcl
 
-read_db $out/6_eco.odb
+read_db $out/6_size.odb
 global_connect
 
 # the routed level, its netlist and its parasitics for the hand-off

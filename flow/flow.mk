@@ -107,7 +107,13 @@ $(call flow_stamp,$(1),6_eco,routing|clock tree|constraints,$(FLOW_BUILD)/$(1)/6
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.inputs
 	$(call flow_run,$(1),6_eco,sh flow/eco.sh $(FLOW_OPENROAD))
 
-$(call flow_stamp,$(1),6_final,routing,$(FLOW_BUILD)/$(1)/6_eco.odb flow/final.tcl flow/gds.py flow/scan_def.py flow/load_late.tcl $(flow_common) $(2))
+# cells on the paths that still miss setup on the extraction, sized in place and judged
+# by an extraction of their own (flow/eco_size.sh)
+$(call flow_stamp,$(1),6_size,routing|clock tree|constraints,$(FLOW_BUILD)/$(1)/6_eco.odb flow/eco_size.sh flow/eco_size.tcl flow/eco.tcl flow/guides.tcl flow/load_late.tcl $(flow_common) $$(flow_$(1)_sdc) $$(flow_$(1)_views))
+$(FLOW_BUILD)/$(1)/6_size.odb: $(FLOW_BUILD)/$(1)/6_size.inputs
+	$(call flow_run,$(1),6_size,sh flow/eco_size.sh $(FLOW_OPENROAD))
+
+$(call flow_stamp,$(1),6_final,routing,$(FLOW_BUILD)/$(1)/6_size.odb flow/final.tcl flow/gds.py flow/scan_def.py flow/load_late.tcl $(flow_common) $(2))
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.inputs
 	$(call flow_run,$(1),6_final,$(FLOW_OPENROAD) flow/final.tcl)
 	@$(call flow_scan_def,$(1),6_final)
@@ -117,11 +123,12 @@ $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/6_final.v $(FLOW_BUILD)/$(1)/6
 $(FLOW_BUILD)/$(1)/6_final.png: $(FLOW_BUILD)/$(1)/6_final.odb flow/picture.py
 	$(FLOW_PYTHON) flow/picture.py $(FLOW_BUILD)/$(1)/6_final.def "$(flow_kit_lefs) $(3)" $$@ $(4)
 
-.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-size $(1)-final
 $(1)-cts: $(FLOW_BUILD)/$(1)/5_cts.odb
 $(1)-groute: $(FLOW_BUILD)/$(1)/5_route.odb
 $(1)-route: $(FLOW_BUILD)/$(1)/6_route.odb
 $(1)-eco: $(FLOW_BUILD)/$(1)/6_eco.odb
+$(1)-size: $(FLOW_BUILD)/$(1)/6_size.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.png
 endef
 
