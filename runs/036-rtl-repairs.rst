@@ -119,7 +119,8 @@ two antenna rounds::
     [INFO GRT-0015] Inserted 4 diodes.
     [INFO ANT-0002] Found 0 net violations.
 
-The ECO stage ran four extractions on the routed partition::
+The first ECO stage (commit bf026c1's flow) ran four extractions on the routed
+partition::
 
     round 0: missed 15 -0.532 -0.055
     round 1: missed 0 -0.447 0.075
@@ -127,13 +128,56 @@ The ECO stage ran four extractions on the routed partition::
     round 3: missed 0 -0.100 0.085
     round 3: no better than round 2 (0 misses, -0.086 ns), whose database is kept
 
-The worst paths are again the vector-field read into ``u_search/u_candidates``
-(``_1502_`` to ``_1506_``), through a ``sg13g2_nand3_1`` that drives a 0.32 pF wire
-(0.85 ns) after round 0. Clock delays on those registers were not kept, because their
-setup stayed negative, and ``repair_design`` and ``repair_timing`` stopped on
-``u_search/u_vector_field/net49175`` and ``net49176`` and eight nets of ``u_window``,
-which were kept as they are. The final stage then wrote the partition from round 2's
-database in 66 s. Its setup miss of -0.086 ns at the slow corner is the next work.
+Its worst path left ``u_search/u_vector_field/_1855_`` in the channel between ``u_mv2``
+and ``u_mv3``, ran 450 um south through a buffer tree to the inverter ``_1297_`` in the
+channel between ``u_mv0`` and ``u_mv1``, came back north through two more buffers to
+gates beside the register, and then went south again into ``u_search/u_candidates``:
+1,267 um of wire for cells 91 um apart, and a ``sg13g2_nand3_1`` at the end of a 0.32 pF
+wire (0.85 ns). The repairs sized the buffers of that detour but kept its route, and
+clock delays on the five capture registers were not kept, since their setup stayed
+negative.
+
+Closing the partition
+---------------------
+
+Three changes to the flow followed from those paths (commits d3a0c61, 7932973 and
+0d4c5ac), and the ECO stage ran again from the same routed database:
+
+- Detour cuts (``flow/eco_detours.tcl``): in each repair round, ahead of the setup
+  repair, a run of buffers and inverters on a failing path that leaves a cell's
+  neighbourhood and comes back is cut, the first cell back fed from the net before the
+  run (through an inverter where the run inverts). In a first try the cuts took their
+  source from nets with eight loads already, and the electrical repair after the setup
+  repair then put a ``sg13g2_buf_1`` on the worst path in each round: the setup repair met
+  its estimate (+0.032 and +0.069 ns) and the extractions read -0.482 and -0.440 ns. That
+  try was stopped after two rounds. A cut now takes a source below the fanout limit, and
+  the setup repair runs once more after the late electrical repair.
+- The rounds then read::
+
+      round 0: missed 15 -0.532 -0.055
+      round 1: missed 0 -0.109 0.075   (3 detours cut in u_vector_field and u_window)
+      round 2: missed 0 -0.062 0.085   (2 more in u_window)
+      round 3: missed 0 -0.015 0.085   (clock delays on four u_candidates registers)
+      round 4: missed 0 -0.000 0.085
+
+  in 6,491 s. The repairs read each round's last paths met on their estimate (+0.057 and
+  +0.059 ns after rounds 1 and 2) where the extraction gave -0.109 and -0.062 ns, so the
+  setup repair, at its margin of 0.05 ns, left them alone.
+- Sizing on the extraction (``flow/eco_size.sh``, stage ``6_size``): each cell of 0.15 ns
+  or more on a path that misses on the kept round's extraction is swapped in place for
+  the next stronger cell of its kind, judged on that extraction; the swapped cells' nets
+  are routed again and extracted in a session of their own::
+
+      eco: u_search/u_vector_field/fanout49176 (0.293 ns) sized to sg13g2_buf_4: slack at u_search/u_candidates/_1504_/D -0.000 to 0.102 ns, worst -0.000 to 0.058 ns
+      eco: u_search/u_vector_field/fanout49175 (0.283 ns) sized to sg13g2_buf_4: slack at u_search/u_candidates/_1504_/D 0.102 to 0.134 ns, worst 0.058 to 0.058 ns
+      eco: u_search/u_candidates/rebuffer61616 (0.187 ns) sized to sg13g2_buf_8: slack at u_search/u_candidates/_1504_/D 0.134 to 0.139 ns, worst 0.058 to 0.058 ns
+      sized: met 0 0.058 0.085
+
+  The stage took 1,204 s, with 5 nets routed again, 0 DRC and 0 antenna violations.
+
+The final stage wrote the partition from the sized database (63 s, GDS 22 s), with 8
+chains of 1,375 to 1,376 flops and a design area of 3,278,252 um2 (56% of the
+partition's core), and the three views took 72 to 75 s each.
 
 Not run
 -------

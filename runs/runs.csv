@@ -117,3 +117,7 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 036,me_core,bf026c1,global route with repairs and 976 diodes at SRAM inputs (71 overflowing edges),,,,-0.354,-1.509,0.100,71,,036-rtl-repairs.rst
 036,me_core,bf026c1,"detailed route, two antenna rounds (279 diodes)",,,,-0.373,-2.685,-0.086,,0,036-rtl-repairs.rst
 036,me_core,bf026c1,"ECO, three repair rounds, not met (round 2 kept: no electrical miss)",,,,-0.086,,0.085,,0,036-rtl-repairs.rst
+036,me_core,bf026c1,"ECO again with detour cuts (flow commit 7932973), four repair rounds, round 4 kept",,,,-0.000,,0.085,,0,036-rtl-repairs.rst
+036,me_core,bf026c1,"sizing on the extraction, 3 cells (flow commit 0d4c5ac)",,,,0.058,0.000,0.085,,0,036-rtl-repairs.rst
+036,unadilla_me,bf026c1,synthesis,2397,,,,,,,,036-rtl-repairs.rst
+036,unadilla_me,bf026c1,routed and extracted (no ECO repairs),,,,1.086,0.000,0.035,0,0,036-rtl-repairs.rst
