@@ -451,15 +451,15 @@ the registers' resets come straight from ``rst_n`` and ``presetn``, and
 ``vdd_me_req`` is held high. VDD_ME must therefore be supplied throughout a
 scan test, and both resets must be held high while shifting. ``scan_en`` high
 puts every flop on its scan input. Every flop is a scan flop, and each chain
-stays within one clock and one power domain. The lengths are those of run 032,
-11,186 flops in all.
+stays within one clock and one power domain. The lengths are those of run 036,
+11,684 flops in all.
 
 ======  ============================  ========  ===============  ======  ==========
 chain   ports                         clock     level            supply  flops
 ======  ============================  ========  ===============  ======  ==========
-0 to 7  ``scan_in[k]``,               ``clk``   ``me_core``      VDD_ME  1,317 each
-        ``scan_out[k]``, k = 0 to 7
-8       ``scan_in[8]``,               ``clk``   ``unadilla_me``  VDD     434
+0 to 7  ``scan_in[k]``,               ``clk``   ``me_core``      VDD_ME  1,375 (0 to 2),
+        ``scan_out[k]``, k = 0 to 7                                      1,376 (3 to 7)
+8       ``scan_in[8]``,               ``clk``   ``unadilla_me``  VDD     463
         ``scan_out[8]``
 9       ``scan_in[9]``,               ``pclk``  ``unadilla_me``  VDD     216
         ``scan_out[9]``
@@ -472,7 +472,7 @@ timing). The flop order of each chain is in the SCANCHAINS section of its
 level's DEF (``build/flow/<level>/6_final.def``), where the partition's chains
 are named ``chain_0_clk`` to ``chain_7_clk`` and the top's ``chain_8_clk`` and
 ``chain_9_pclk``. The shift test (``make scan-shift``) flushed a pattern
-through every chain of run 032's routed netlists, with ``vdd_me_req`` high in
+through every chain of run 036's routed netlists, with ``vdd_me_req`` high in
 every ``test_mode`` cycle.
 
 BIST

@@ -179,13 +179,84 @@ The final stage wrote the partition from the sized database (63 s, GDS 22 s), wi
 chains of 1,375 to 1,376 flops and a design area of 3,278,252 um2 (56% of the
 partition's core), and the three views took 72 to 75 s each.
 
+The top
+-------
+
+The top ran from synthesis (2,397 cells) to its views in about 8 minutes on the
+partition's new views: no global-route overflow, 0 DRC after detailed routing, 2 chains
+of 463 and 216 flops, and its ECO read the extraction as met with no repair
+(``round 0: kept 0 1.086 0.035``); the sizing stage passed it on unchanged.
+
+Sign-off
+--------
+
+``signoff run signoff/me_core.toml -j 8 --record`` started at once on the final
+partition. Every check that finished passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  bench        15 of 15 items passed, 154 s
+    PASS  crossings    2 of 2 items passed, 229 s
+    PASS  coverage     3 of 3 items passed, 244 s
+    PASS  equiv        6 of 6 items passed, 295 s
+    PASS  placement    3 of 3 items passed, 317 s
+    PASS  antenna      1 of 1 items passed, 402 s
+    PASS  grid         7 of 7 items passed, 441 s
+    PASS  parasitics   3 of 3 items passed, 448 s
+    PASS  electrical   19 of 19 items passed, 449 s
+    PASS  corners      12 of 12 items passed, 458 s
+    PASS  slack        42 of 42 items passed, 459 s
+    PASS  power        3 of 3 items passed, 939 s
+    PASS  macros       15 of 15 items passed, 962 s
+    PASS  routing      6 of 6 items passed, 1065 s
+
+The slack reports give +0.0582 ns setup at the slow corner and +0.0851 ns hold at the
+fast corner, the flow's own figures. The power check took its activity from 8,329 to
+351,148 ns of the workload run. Some 20 minutes in, with the partition's DRC decks, a
+run of the top's sign-off started beside it (to read the top's figures early), the
+stricter antenna deck and the BIST netlist builds all running, the machine ran out of
+its 47 GB and the kernel killed the sign-off's own process; DRC, LVS, IR drop, gate-level
+simulation, the RTL match and the mutants had not finished, and the run gave no verdict.
+The top's run was stopped after its slack (+1.086 ns setup, +0.080 ns hold at the fast
+corner), electrical, clocks, sdc, constrained, exceptions, equiv, structure, routing,
+coverage and bench checks had passed; its LVS could not pass before the partition's.
+A whole run of the partition takes over two hours; it must run with no other deck beside
+it.
+
+The project's own scripts
+-------------------------
+
+On run 036's routed levels (the top's netlist and parasitics from the stopped run of its
+sign-off, which wrote them):
+
+==========================================  ==========================================================================================
+script                                      result
+==========================================  ==========================================================================================
+``make flat-timing FLAT_CONSTRAINTS=flow``  PASS in every mode and corner: setup +0.084 ns (func, slow), hold +0.074 ns (fast)
+``make flat-timing-negative``               missing and cut parasitics and a 2 ns period fail
+``make utilization``                        PASS, 53.5% over both levels, with every floorplan and scan target
+``make flow-check-negative``                a turned SRAM fails
+``make scan-shift``                         PASS, chains of 1,375 and 1,376 flops, 463 on ``clk`` and 216 on ``pclk``; ``vdd_me_req`` low in 0 ``test_mode`` cycles
+``make scan-shift-negative``                two swapped scan inputs fail
+``make four-state SIM_DESIGN=netlist``      PASS, 0 of 697 always-on state bits unknown after the resets
+``make four-state-negative``                the cut ``vdd_me_req`` buffer fails
+``make power-cycle SIM_DESIGN=netlist``     PASS, 5 frames and 30 vectors checked after wake-up, 215 s
+``make antenna-strict``                     PASS, highest cumulative ratio 201.8 against 220
+``make antenna-strict-negative``            the long wire fails and the short one passes
+==========================================  ==========================================================================================
+
+In flat timing the partition's registers spread over 0.994 ns of clock arrival at the slow
+corner (3.244 to 4.238 ns), the ECO's clock delays included, and the top's registers
+that the partition feeds are clocked 0.114 ns after the partition's launch registers
+(mean arrivals).
+
 Not run
 -------
 
-The closure of the partition's -0.086 ns, its views, the top's flow, both sign-offs and the
-project's scripts on the routed levels (hand-off, flat timing, utilization, scan shift,
-four-state and power cycle on the netlists, the stricter antenna count, BIST on the
-netlists) have not been run on the repaired RTL. The power and IR drop on the steady
-workload are therefore not yet measured. The BIST_FAIL half of the ``presetn`` read
-sweep reads 0 in every RTL run, since no RTL run can make BIST fail, so only the STATUS
-half can show a stale copy.
+The whole sign-off of both levels, the hand-off (which takes its views from the
+sign-off's folders), flat timing on the hand-off SDC and BIST on the netlists have not
+been run to their end on run 036. The BIST_FAIL half of the ``presetn`` read sweep reads
+0 in every RTL run, since no RTL run can make BIST fail, so only the STATUS half can show
+a stale copy.

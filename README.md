@@ -35,15 +35,22 @@ and LVS clean) and on `unadilla_me`, its `levels` check included (setup +0.545 n
   gives both levels' power and IR drop.
 
 On the repaired RTL the bench's 12 runs, coverage and mutants pass at both levels, and
-the four-state and power-cycle runs pass on the RTL. Run 036 lays out both levels from
-that RTL in an empty build folder. Its partition is routed with no DRC or antenna
-violation. Its ECO kept the best of three repair rounds, -0.086 ns setup at the slow
-corner and +0.085 ns hold with no electrical miss, the worst path the vector-field read
-into `u_search/u_candidates`, and the final stage wrote the partition from it. That miss
-is the next work. The partition's views, the top's flow, both sign-offs
-and the project's scripts on the routed levels follow. Until they have passed,
-the layout figures below are run 032's, on the RTL before these changes, and the power
-and IR figures were taken on the earlier, lighter workload.
+the four-state and power-cycle runs pass on the RTL. Run 036 (`runs/036-rtl-repairs.rst`)
+lays out both levels from that RTL in an empty build folder, with the flow of commit
+0d4c5ac: detour cuts in the ECO rounds and a sizing stage on the extraction closed the
+partition at +0.058 ns setup (slow) and +0.085 ns hold (fast) with no electrical miss, and
+the top routed at +1.086 ns setup and +0.080 ns hold. In that run's sign-off of
+`me_core`, every check that finished passed (lock, design, size, structure, bench,
+crossings, coverage, equiv, placement, antenna, grid, parasitics, electrical, corners,
+slack, power, macros, routing), with the same slack as the flow; the run was then killed
+by the kernel's out-of-memory handler, while its DRC decks ran beside the top's, before
+DRC, LVS, IR drop, gate-level simulation and the RTL match had finished. So neither
+level has a sign-off verdict on the repaired RTL yet. The project's scripts on run 036's
+routed levels pass: flat timing with the project's SDC, utilization 53.5%, the scan shift
+through all ten chains, four-state reset and power cycle on the netlists, and the stricter
+antenna count (201.8 against 220). The whole sign-off of both levels, the hand-off and
+flat timing on its SDC follow. Until they have passed, the sign-off figures below are
+run 032's, on the RTL before these changes.
 
 ## Targets and measured results
 
@@ -54,14 +61,14 @@ and IR figures were taken on the earlier, lighter workload.
 | flow control | at most three vectors owed, both streams stall while `mv_ready` is low | three at most; both streams stall while `mv_ready` is low, with either owner | bench, run `backpressure` (a hold with the streams paused and one with them running) |
 | 1080p frame time | within 2,000,000 cycles | 1,959,085, with one block every 240 cycles across row starts for every width from 2 to 120 blocks | `model/schedule.py` |
 | search schedule | at most 216 cycles a block | 214 | `model/schedule.py`, scheduler RTL |
-| core clock, slow corner | 8.333 ns, 0.25 ns setup uncertainty, 5% OCV | `me_core` +0.0556 ns; top +0.545 ns; flat +0.064 ns, every mode and corner met | run 032 |
-| hold | 0.05 ns uncertainty | met inside each level at every corner (partition +0.0817 ns, top +0.043 ns) and in flat timing (+0.025 ns, fast) | run 032 |
+| core clock, slow corner | 8.333 ns, 0.25 ns setup uncertainty, 5% OCV | `me_core` +0.0582 ns and top +1.086 ns in sign-off's slack check; flat +0.084 ns with the project's SDC, every mode and corner met (signed off in run 032: +0.0556, +0.545, flat +0.064 ns) | run 036, sign-off not complete; run 032 |
+| hold | 0.05 ns uncertainty | met inside each level at every corner (partition +0.0851 ns, top +0.080 ns) and in flat timing (+0.074 ns, fast, project's SDC); signed off in run 032 (+0.0817, +0.043, flat +0.025 ns) | run 036, sign-off not complete; run 032 |
 | clocks | propagated, fanout 8, ports near the mean arrival | both levels pass; flat timing: the top's registers 0.040 ns after the partition's launch registers that feed them at slow (mean arrivals) | run 032 |
 | static IR drop | under 2% at 1.25 times the power of the sustained full-search workload on high-texture frames | passed at both levels on the earlier workload (three 8x3 frames with a flat patch, averaged over the whole run); the top fed at the 414 VDD_ME, 420 VSS and 276 VDD crossings of the plan's straps; not yet measured on the steady workload | run 032 |
-| utilization | 53% over both levels | 52.5% (`make utilization` on both routed levels) | run 032 |
+| utilization | 53% over both levels | 53.5% (`make utilization` on both routed levels) | run 036 |
 | cells | estimate 27,000 switched and 4,000 always-on | 78,096 and 2,089 at first synthesis; 80,331 and 2,808 placed; sign-off's synthesis count 70,772 and 2,223 | runs 001, 014, 024 |
-| full scan | every flop a scan flop, chains within one domain | 8 chains of 1,317 flops in `me_core`, each `scan_out` port buffered, 434 on `clk` and 216 on `pclk` in the top; shift simulation passes on the routed netlists | run 032 |
-| isolation | every net leaving VDD_ME clamped from always-on logic | AND clamp on every `me_core` output; power-cycle simulation passes on the RTL and on the routed netlists | runs 013, 032 |
+| full scan | every flop a scan flop, chains within one domain | 8 chains of 1,375 to 1,376 flops in `me_core`, each `scan_out` port buffered, 463 on `clk` and 216 on `pclk` in the top; shift simulation passes on the routed netlists | run 036 |
+| isolation | every net leaving VDD_ME clamped from always-on logic | AND clamp on every `me_core` output; power-cycle simulation passes on the RTL and on the routed netlists | runs 013, 036 |
 | bench | self-checking, bit-exact against the model | 12 of 12 runs pass; gate-level runs pass on both levels' routed netlists (24 of 24 each); coverage and mutants pass at both levels, with the survivors listed in `tb/README.rst` | run 032 |
 | DRC and LVS | none | both levels pass DRC and LVS, the top's LVS with the partition as a black box that passed its own; no antenna violation at either level | run 032 |
 
