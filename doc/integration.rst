@@ -303,19 +303,22 @@ bench's workload at the typical corner, with the crossings as ideal sources. The
 power comes from the workload's steady state, full-rate traffic of textured frames
 from the first block of its first frame to the first block of its last:
 
-============  ======  ============  ==================  =========
-level         net     power         worst drop          limit
-============  ======  ============  ==================  =========
-unadilla_me   VDD_ME  119.2 mW      0.021% (0.256 mV)   0.4%
-unadilla_me   VSS     125.6 mW      0.088% (1.06 mV)    0.4%
-unadilla_me   VDD     6.34 mW       0.073% (0.875 mV)   0.4%
-me_core       VDD_ME  119.2 mW      0.059% (0.702 mV)   1.2%
-me_core       VSS     119.2 mW      0.070% (0.839 mV)   1.2%
-============  ======  ============  ==================  =========
+============  ======  ============  ==================  =========  ===================================
+level         net     power         worst drop          limit      run
+============  ======  ============  ==================  =========  ===================================
+me_core       VDD_ME  133.3 mW      0.059% (0.710 mV)   1.2%       036, steady workload
+me_core       VSS     133.3 mW      0.072% (0.866 mV)   1.2%       036, steady workload
+unadilla_me   VDD     7.02 mW       0.071% (0.854 mV)   0.4%       036, steady workload
+unadilla_me   VDD_ME  119.2 mW      0.021% (0.256 mV)   0.4%       032, earlier workload
+unadilla_me   VSS     125.6 mW      0.088% (1.06 mV)    0.4%       032, earlier workload
+============  ======  ============  ==================  =========  ===================================
 
-These are the figures of run 032, whose workload was three frames of 8x3 blocks with a
-flat patch, averaged over the whole run with its reset and wake-up, so they were taken
-at a lower power than the steady state now used. The limits share 1.6% of the supply between
+Run 036 took the partition's figures and the top's VDD from the steady workload. The
+top's VDD_ME and VSS carry the partition's current, which the top's analysis takes from
+the partition's whole sign-off run; that run had not finished, so those two rows are
+still run 032's, whose workload was three frames of 8x3 blocks with a flat patch,
+averaged over the whole run with its reset and wake-up, at a lower power than the
+steady state. The limits share 1.6% of the supply between
 the levels, which is 2% at 1.25 times the workload's power (Unadilla-ME
 specification, Budgets).
 

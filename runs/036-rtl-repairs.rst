@@ -225,6 +225,20 @@ coverage and bench checks had passed; its LVS could not pass before the partitio
 A whole run of the partition takes over two hours; it must run with no other deck beside
 it.
 
+Power and IR drop on the steady workload were then taken by ``signoff run --only
+power,ir`` on each level (a partial run, no sign-off)::
+
+    me_core       PASS  power  133.35 mW (internal 103.09, switching 30.23, SRAMs 31.57)
+    me_core       PASS  ir     VDD_ME 0.059167 % (at most 1.2), 0.71 mV at clkbuf_7_12__f_clk_regs
+                               VSS    0.072167 % (at most 1.2), 0.866 mV at delaybuf_100_clk
+    unadilla_me   PASS  power  7.024 mW
+    unadilla_me   PASS  ir     VDD 0.071167 % (at most 0.4), 0.854 mV at delaybuf_23_clk
+
+The top's analysis takes the partition's power from the partition's own whole run, which
+had not finished, so it read 0 mW for ``me_core`` and its VDD_ME (0%) and VSS (0.072%)
+figures leave out the partition's current; they are not taken as measured. Run 032's
+partition drew 119.2 mW on the earlier workload.
+
 The project's own scripts
 -------------------------
 
@@ -245,6 +259,8 @@ script                                      result
 ``make power-cycle SIM_DESIGN=netlist``     PASS, 5 frames and 30 vectors checked after wake-up, 215 s
 ``make antenna-strict``                     PASS, highest cumulative ratio 201.8 against 220
 ``make antenna-strict-negative``            the long wire fails and the short one passes
+``make bench-bist-netlist``                 PASS, 7 BIST runs read pass and no flag, every word of all 13 SRAMs written and read at their BIST ports, 2,096 s
+``make bench-bist-netlist-negative``        bit 17 of word 300 of ``u_ref_full1`` held at 0 reads ``BIST_FAIL`` 0002 alone
 ==========================================  ==========================================================================================
 
 In flat timing the partition's registers spread over 0.994 ns of clock arrival at the slow
@@ -256,7 +272,7 @@ Not run
 -------
 
 The whole sign-off of both levels, the hand-off (which takes its views from the
-sign-off's folders), flat timing on the hand-off SDC and BIST on the netlists have not
-been run to their end on run 036. The BIST_FAIL half of the ``presetn`` read sweep reads
+sign-off's folders), flat timing on the hand-off SDC, and the top's VDD_ME and VSS drop
+with the partition's power have not been run to their end on run 036. The BIST_FAIL half of the ``presetn`` read sweep reads
 0 in every RTL run, since no RTL run can make BIST fail, so only the STATUS half can show
 a stale copy.

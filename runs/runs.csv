@@ -121,3 +121,6 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 036,me_core,bf026c1,"sizing on the extraction, 3 cells (flow commit 0d4c5ac)",,,,0.058,0.000,0.085,,0,036-rtl-repairs.rst
 036,unadilla_me,bf026c1,synthesis,2397,,,,,,,,036-rtl-repairs.rst
 036,unadilla_me,bf026c1,routed and extracted (no ECO repairs),,,,1.086,0.000,0.035,0,0,036-rtl-repairs.rst
+036,me_core,bf026c1,"sign-off stopped by the machine's memory after 18 checks passed (slack, electrical, power among them)",,,,0.058,0.000,0.085,,,036-rtl-repairs.rst
+036,me_core,bf026c1,"power and IR drop on the steady workload: 133.35 mW, VSS 0.072%, VDD_ME 0.059%",,,,,,,,,036-rtl-repairs.rst
+036,unadilla_me,bf026c1,"own scripts on the routed levels: flat timing (project's SDC), utilization 53.5%, scan shift, four-state, power cycle, BIST, stricter antenna 201.8",,,53.5,0.084,0.000,0.074,,,036-rtl-repairs.rst

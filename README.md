@@ -47,8 +47,9 @@ by the kernel's out-of-memory handler, while its DRC decks ran beside the top's,
 DRC, LVS, IR drop, gate-level simulation and the RTL match had finished. So neither
 level has a sign-off verdict on the repaired RTL yet. The project's scripts on run 036's
 routed levels pass: flat timing with the project's SDC, utilization 53.5%, the scan shift
-through all ten chains, four-state reset and power cycle on the netlists, and the stricter
-antenna count (201.8 against 220). The whole sign-off of both levels, the hand-off and
+through all ten chains, four-state reset, power cycle and BIST on the netlists, and the
+stricter antenna count (201.8 against 220). On the steady workload the partition draws
+133.3 mW, with 0.059% of drop on VDD_ME and 0.072% on VSS against its 1.2%. The whole sign-off of both levels, the hand-off and
 flat timing on its SDC follow. Until they have passed, the sign-off figures below are
 run 032's, on the RTL before these changes.
 
@@ -64,7 +65,7 @@ run 032's, on the RTL before these changes.
 | core clock, slow corner | 8.333 ns, 0.25 ns setup uncertainty, 5% OCV | `me_core` +0.0582 ns and top +1.086 ns in sign-off's slack check; flat +0.084 ns with the project's SDC, every mode and corner met (signed off in run 032: +0.0556, +0.545, flat +0.064 ns) | run 036, sign-off not complete; run 032 |
 | hold | 0.05 ns uncertainty | met inside each level at every corner (partition +0.0851 ns, top +0.080 ns) and in flat timing (+0.074 ns, fast, project's SDC); signed off in run 032 (+0.0817, +0.043, flat +0.025 ns) | run 036, sign-off not complete; run 032 |
 | clocks | propagated, fanout 8, ports near the mean arrival | both levels pass; flat timing: the top's registers 0.040 ns after the partition's launch registers that feed them at slow (mean arrivals) | run 032 |
-| static IR drop | under 2% at 1.25 times the power of the sustained full-search workload on high-texture frames | passed at both levels on the earlier workload (three 8x3 frames with a flat patch, averaged over the whole run); the top fed at the 414 VDD_ME, 420 VSS and 276 VDD crossings of the plan's straps; not yet measured on the steady workload | run 032 |
+| static IR drop | under 2% at 1.25 times the power of the sustained full-search workload on high-texture frames | on the steady workload (five full-rate 10x4 textured frames, activity from the first block of the first frame to the first block of the last): `me_core` 133.3 mW, 0.059% on VDD_ME and 0.072% on VSS against 1.2%; the top's VDD 0.071% at 7.02 mW against 0.4%; the top's VDD_ME and VSS, which carry the partition's current, not yet measured on it (0.021% and 0.088% in run 032 on the earlier, lighter workload) | run 036 (`signoff run --only power,ir`); run 032 |
 | utilization | 53% over both levels | 53.5% (`make utilization` on both routed levels) | run 036 |
 | cells | estimate 27,000 switched and 4,000 always-on | 78,096 and 2,089 at first synthesis; 80,331 and 2,808 placed; sign-off's synthesis count 70,772 and 2,223 | runs 001, 014, 024 |
 | full scan | every flop a scan flop, chains within one domain | 8 chains of 1,375 to 1,376 flops in `me_core`, each `scan_out` port buffered, 463 on `clk` and 216 on `pclk` in the top; shift simulation passes on the routed netlists | run 036 |
