@@ -234,6 +234,10 @@ power,ir`` on each level (a partial run, no sign-off)::
     unadilla_me   PASS  power  7.024 mW
     unadilla_me   PASS  ir     VDD 0.071167 % (at most 0.4), 0.854 mV at delaybuf_23_clk
 
+``signoff run signoff/me_core.toml --only lvs`` then passed on the partition's GDS::
+
+    PASS  lvs          12 of 12 items passed, 1405 s
+
 The top's analysis takes the partition's power from the partition's own whole run, which
 had not finished, so it read 0 mW for ``me_core`` and its VDD_ME (0%) and VSS (0.072%)
 figures leave out the partition's current; they are not taken as measured. Run 032's
