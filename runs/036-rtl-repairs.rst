@@ -238,6 +238,21 @@ power,ir`` on each level (a partial run, no sign-off)::
 
     PASS  lvs          12 of 12 items passed, 1405 s
 
+and the checks that the stopped run had left, but DRC, in another (``--only
+clocks,gatesim,rtl,mutants,sdc,constrained,exceptions``)::
+
+    PASS  gatesim      24 of 24 items passed, 350 s
+    PASS  exceptions   3 of 3 items passed, 553 s
+    PASS  clocks       10 of 10 items passed, 554 s
+    PASS  constrained  19 of 19 items passed, 554 s
+    PASS  sdc          20 of 20 items passed, 554 s
+    PASS  mutants      2 of 2 items passed, 587 s
+    PASS  rtl          6 of 6 items passed, 1141 s
+
+The mutants that survive are those that ``tb/README.rst`` lists. Every check of the
+partition has thus passed on run 036's layout except DRC, which no run has finished;
+these partial runs are no sign-off, which only a whole run gives.
+
 The top's analysis takes the partition's power from the partition's own whole run, which
 had not finished, so it read 0 mW for ``me_core`` and its VDD_ME (0%) and VSS (0.072%)
 figures leave out the partition's current; they are not taken as measured. Run 032's

@@ -49,8 +49,10 @@ level has a sign-off verdict on the repaired RTL yet. The project's scripts on r
 routed levels pass: flat timing with the project's SDC, utilization 53.5%, the scan shift
 through all ten chains, four-state reset, power cycle and BIST on the netlists, and the
 stricter antenna count (201.8 against 220). On the steady workload the partition draws
-133.3 mW, with 0.059% of drop on VDD_ME and 0.072% on VSS against its 1.2%, and a
-separate run of the partition's LVS passed. The whole sign-off of both levels, the hand-off and
+133.3 mW, with 0.059% of drop on VDD_ME and 0.072% on VSS against its 1.2%. Partial
+runs of the partition's remaining checks (LVS, gate-level simulation, the RTL match,
+mutants, clocks, sdc, constrained, exceptions) passed, so only its DRC has not been seen
+on this layout; partial runs are no sign-off. The whole sign-off of both levels, the hand-off and
 flat timing on its SDC follow. Until they have passed, the sign-off figures below are
 run 032's, on the RTL before these changes.
 
