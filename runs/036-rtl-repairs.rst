@@ -190,73 +190,101 @@ of 463 and 216 flops, and its ECO read the extraction as met with no repair
 Sign-off
 --------
 
-``signoff run signoff/me_core.toml -j 8 --record`` started at once on the final
-partition. Every check that finished passed::
+The first run of ``signoff run signoff/me_core.toml -j 8 --record`` started at once on
+the final partition. Some 20 minutes in, with the partition's DRC decks, a run of the
+top's sign-off started beside it (to read the top's figures early), the stricter antenna
+deck and the BIST netlist builds all running, the machine ran out of its 47 GB and the
+kernel killed the sign-off's own process (dmesg: python3, 8.3 GB). Its 18 checks that
+had finished passed, and it gave no verdict. Partial runs (``--only``) then passed the
+partition's LVS, gate-level simulation, RTL match, mutants, clocks and constraints, and
+power and IR drop at both levels, but partial runs are no sign-off.
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 3 s
-    PASS  size         2 of 2 items passed, 26 s
-    PASS  structure    7 of 7 items passed, 68 s
-    PASS  bench        15 of 15 items passed, 154 s
-    PASS  crossings    2 of 2 items passed, 229 s
-    PASS  coverage     3 of 3 items passed, 244 s
-    PASS  equiv        6 of 6 items passed, 295 s
-    PASS  placement    3 of 3 items passed, 317 s
-    PASS  antenna      1 of 1 items passed, 402 s
-    PASS  grid         7 of 7 items passed, 441 s
-    PASS  parasitics   3 of 3 items passed, 448 s
-    PASS  electrical   19 of 19 items passed, 449 s
-    PASS  corners      12 of 12 items passed, 458 s
-    PASS  slack        42 of 42 items passed, 459 s
-    PASS  power        3 of 3 items passed, 939 s
-    PASS  macros       15 of 15 items passed, 962 s
-    PASS  routing      6 of 6 items passed, 1065 s
+The partition's whole run was then started again alone on the same databases (at
+most 23 GB in use, sampled each minute) and passed in 2 h 43 min, its DRC decks taking 9,781 s::
 
-The slack reports give +0.0582 ns setup at the slow corner and +0.0851 ns hold at the
-fast corner, the flow's own figures. The power check took its activity from 8,329 to
-351,148 ns of the workload run. Some 20 minutes in, with the partition's DRC decks, a
-run of the top's sign-off started beside it (to read the top's figures early), the
-stricter antenna deck and the BIST netlist builds all running, the machine ran out of
-its 47 GB and the kernel killed the sign-off's own process; DRC, LVS, IR drop, gate-level
-simulation, the RTL match and the mutants had not finished, and the run gave no verdict.
-The top's run was stopped after its slack (+1.086 ns setup, +0.080 ns hold at the fast
-corner), electrical, clocks, sdc, constrained, exceptions, equiv, structure, routing,
-coverage and bench checks had passed; its LVS could not pass before the partition's.
-A whole run of the partition takes over two hours; it must run with no other deck beside
-it.
+    PASS  slack        42 of 42 items passed, 551 s
+    PASS  gatesim      24 of 24 items passed, 928 s
+    PASS  power        3 of 3 items passed, 1280 s
+    PASS  mutants      2 of 2 items passed, 1808 s
+    PASS  ir           2 of 2 items passed, 1910 s
+    PASS  lvs          12 of 12 items passed, 2175 s
+    PASS  rtl          6 of 6 items passed, 2639 s
+    PASS  drc          3 of 3 items passed, 9781 s
+    SIGNOFF PASS me_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Power and IR drop on the steady workload were then taken by ``signoff run --only
-power,ir`` on each level (a partial run, no sign-off)::
+The top's whole run followed and passed in 19 minutes, its LVS and DRC with the
+partition as a black box that had passed its own::
 
-    me_core       PASS  power  133.35 mW (internal 103.09, switching 30.23, SRAMs 31.57)
-    me_core       PASS  ir     VDD_ME 0.059167 % (at most 1.2), 0.71 mV at clkbuf_7_12__f_clk_regs
-                               VSS    0.072167 % (at most 1.2), 0.866 mV at delaybuf_100_clk
-    unadilla_me   PASS  power  7.024 mW
-    unadilla_me   PASS  ir     VDD 0.071167 % (at most 0.4), 0.854 mV at delaybuf_23_clk
+    PASS  slack        39 of 39 items passed, 82 s
+    PASS  gatesim      24 of 24 items passed, 557 s
+    PASS  lvs          10 of 10 items passed, 730 s
+    PASS  ir           3 of 3 items passed, 734 s
+    PASS  mutants      2 of 2 items passed, 1132 s
+    PASS  drc          3 of 3 items passed, 1142 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS unadilla_me: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-``signoff run signoff/me_core.toml --only lvs`` then passed on the partition's GDS::
+Every other check of both runs passed as well. The mutants that survive are those that
+``tb/README.rst`` lists. Both runs wrote their figures to ``runs/signoff.csv``.
 
-    PASS  lvs          12 of 12 items passed, 1405 s
+===========================  ==================  ==================
+figure                       ``me_core``         ``unadilla_me``
+===========================  ==================  ==================
+setup, slow corner           +0.0582 ns          +1.0862 ns
+hold, fast corner            +0.0851 ns          +0.0800 ns
+timed endpoints              69,430              4,304
+sign-off's synthesis         72,040 cells        2,396 cells
+cell area                    1,593,910 um2       82,013 um2
+wire length                  6,814,020 um        329,961 um
+power (typ, steady state)    133.35 mW           140.37 mW (both)
+===========================  ==================  ==================
 
-and the checks that the stopped run had left, but DRC, in another (``--only
-clocks,gatesim,rtl,mutants,sdc,constrained,exceptions``)::
+Power and IR drop are taken on the steady state of the workload run, from 8,329 to
+351,148 ns, at the typical corner. The top counts the partition with the 133.3 mW of
+the partition's own run::
 
-    PASS  gatesim      24 of 24 items passed, 350 s
-    PASS  exceptions   3 of 3 items passed, 553 s
-    PASS  clocks       10 of 10 items passed, 554 s
-    PASS  constrained  19 of 19 items passed, 554 s
-    PASS  sdc          20 of 20 items passed, 554 s
-    PASS  mutants      2 of 2 items passed, 587 s
-    PASS  rtl          6 of 6 items passed, 1141 s
+    me_core       ir     VDD_ME 0.059167 % (at most 1.2), 0.71 mV at clkbuf_7_12__f_clk_regs
+                         VSS    0.072167 % (at most 1.2), 0.866 mV at delaybuf_100_clk
+    unadilla_me   ir     VDD_ME 0.023917 % (at most 0.4), 0.287 mV at u_core
+                         VSS    0.096417 % (at most 0.4), 1.16 mV at delaybuf_91_clk
+                         VDD    0.071167 % (at most 0.4), 0.854 mV at delaybuf_23_clk
 
-The mutants that survive are those that ``tb/README.rst`` lists. Every check of the
-partition has thus passed on run 036's layout except DRC, which no run has finished;
-these partial runs are no sign-off, which only a whole run gives.
+The drops add to 0.083% on VDD_ME and 0.169% on VSS across the levels.
 
-The top's analysis takes the partition's power from the partition's own whole run, which
-had not finished, so it read 0 mW for ``me_core`` and its VDD_ME (0%) and VSS (0.072%)
-figures leave out the partition's current; they are not taken as measured. Run 032's
-partition drew 119.2 mW on the earlier workload.
+Hand-off and flat timing
+------------------------
+
+``make handoff HANDOFF_RUN=036`` then built and checked the 35 views from the routed
+databases and the sign-off folders in 2 minutes (the tree held the sign-off's new
+``runs/signoff.csv``, so the manifest marks it as changed)::
+
+    handoff gds: build/flow/unadilla_me/6_final.gds holds me_core once, as in build/flow/me_core/6_final.gds, with its 388 cells
+    handoff liberty: build/handoff/me_core_slow.lib: clk clock tree path 2.108 to 3.192 ns, registers' mean arrival 2.429 ns
+    handoff liberty: build/handoff/unadilla_me_slow.lib: clk clock tree path 2.931 to 4.015 ns, registers' mean arrival 3.368 ns
+    handoff upf: iso_core_outputs: all 62 outputs of PD_CORE drive sg13g2_and2_1
+    handoff manifest: 35 views of run 036 at 5f31bd17c3caf41f1d2fd5d148c31faa5961ec79 (dirty) in build/handoff/MANIFEST
+
+Flat timing of both levels on the sign-off's netlists and extraction passed with both
+sets of constraints, with no unconstrained endpoint:
+
+=====================  ===================  ===================
+figure                 hand-off SDC         project's SDC
+=====================  ===================  ===================
+setup, func, slow      +0.084 ns            +0.084 ns
+setup, func, typ       +2.320 ns            +2.312 ns
+setup, func, fast      +2.932 ns            +2.921 ns
+hold, fast             +0.080 ns            +0.074 ns
+setup, shift, slow     +25.035 ns           +25.103 ns
+=====================  ===================  ===================
+
+The figures differ only on port paths. The hand-off SDC carries the clock arrival that
+the top's sign-off measured at the register nearest the mean, timing the partition
+through its views (1.572 ns at the fast corner, early 1.493 ns), while the project's SDC
+has the sign-off command's helper measure it again in the flat netlist (early 1.483 ns).
+So the worst hold path, ``tile_data[22]`` to ``u_tile_in/_27_``, reads +0.084 ns on the
+hand-off SDC and +0.074 ns on the project's, where the internal path
+``u_ownership/_813_`` to ``_834_`` reads +0.080 ns on both. ``make flat-timing-negative``
+failed on each of its three bad inputs, as it must.
 
 The project's own scripts
 -------------------------
@@ -290,8 +318,6 @@ that the partition feeds are clocked 0.114 ns after the partition's launch regis
 Not run
 -------
 
-The whole sign-off of both levels, the hand-off (which takes its views from the
-sign-off's folders), flat timing on the hand-off SDC, and the top's VDD_ME and VSS drop
-with the partition's power have not been run to their end on run 036. The BIST_FAIL half of the ``presetn`` read sweep reads
-0 in every RTL run, since no RTL run can make BIST fail, so only the STATUS half can show
-a stale copy.
+``signoff run --release``, with its extra DRC rules, has not been run on run 036. The
+BIST_FAIL half of the ``presetn`` read sweep reads 0 in every RTL run, since no RTL run
+can make BIST fail, so only the STATUS half can show a stale copy.

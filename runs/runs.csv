@@ -124,3 +124,6 @@ run,level,rtl,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,ov
 036,me_core,bf026c1,"sign-off stopped by the machine's memory after 18 checks passed (slack, electrical, power among them)",,,,0.058,0.000,0.085,,,036-rtl-repairs.rst
 036,me_core,bf026c1,"power and IR drop on the steady workload: 133.35 mW, VSS 0.072%, VDD_ME 0.059%",,,,,,,,,036-rtl-repairs.rst
 036,unadilla_me,bf026c1,"own scripts on the routed levels: flat timing (project's SDC), utilization 53.5%, scan shift, four-state, power cycle, BIST, stricter antenna 201.8",,,53.5,0.084,0.000,0.074,,,036-rtl-repairs.rst
+036,me_core,bf026c1,"sign-off: SIGNOFF PASS, 29 checks (DRC 9,781 s), power 133.35 mW, VDD_ME 0.059%, VSS 0.072%",72040,1593909,,0.058,0.000,0.085,,0,036-rtl-repairs.rst
+036,unadilla_me,bf026c1,"sign-off: SIGNOFF PASS, 30 checks (levels included), power 140.37 mW, VDD_ME 0.024%, VSS 0.096%, VDD 0.071%",2396,82013,53.5,1.086,0.000,0.080,,0,036-rtl-repairs.rst
+036,unadilla_me,bf026c1,"hand-off views built and checked; flat timing on the hand-off SDC (project's SDC: hold 0.074)",,,,0.084,0.000,0.080,,,036-rtl-repairs.rst
