@@ -5,8 +5,8 @@ Unadilla-ME is delivered as one hard block, ``unadilla_me``, that contains the
 hardened partition ``me_core``. The chip sees only the top's pins and supply
 straps. This note gives what the chip team needs beyond the interface
 specification (Unadilla-ME interface). Its layout and timing figures come from
-run 032, the last run that built and signed off both levels, and each is given
-once, beside the name of its run.
+run 036, which built both levels from the present RTL and signed them off, and
+each is given once, beside the name of its run.
 
 Views
 -----
@@ -66,7 +66,7 @@ block from its edge. The streams sit on the west and east edges beside the
 always-on strip (y 1689.66 to 1780.38 um), and all other signal pins on the
 north edge. No pin sits on the south edge. The positions below are pin centres
 along the edge in um, y on the west and east edges and x on the north edge, as
-the abstract of run 032 places them. The bits of a bus are not in order along
+the abstract of run 036 places them. The bits of a bus are not in order along
 the edge, so a bus is given by the span of its bits, and the abstract gives
 each bit's own position.
 
@@ -75,14 +75,14 @@ West edge:
 =====================  ===  ======  ====  ====================  =================
 port                   dir  layer   pins  y (um)                interface
 =====================  ===  ======  ====  ====================  =================
-``ref_valid``          in   Metal3  1     1752.24               reference stream
-``ref_ready``          out  Metal3  1     1750.56               reference stream
-``ref_sof``            in   Metal3  1     1727.04               reference stream
-``ref_data[31:0]``     in   Metal3  32    1691.76 to 1746.36    reference stream
-``tile_valid``         in   Metal3  1     1747.20               tile stream
-``tile_ready``         out  Metal3  1     1758.12               tile stream
-``tile_sof``           in   Metal3  1     1717.80               tile stream
-``tile_data[31:0]``    in   Metal3  32    1692.60 to 1745.52    tile stream
+``ref_valid``          in   Metal3  1     1726.20               reference stream
+``ref_ready``          out  Metal3  1     1745.52               reference stream
+``ref_sof``            in   Metal3  1     1725.36               reference stream
+``ref_data[31:0]``     in   Metal3  32    1691.76 to 1749.72    reference stream
+``tile_valid``         in   Metal3  1     1702.68               tile stream
+``tile_ready``         out  Metal3  1     1738.80               tile stream
+``tile_sof``           in   Metal3  1     1701.84               tile stream
+``tile_data[31:0]``    in   Metal3  32    1693.44 to 1748.04    tile stream
 =====================  ===  ======  ====  ====================  =================
 
 East edge:
@@ -90,13 +90,13 @@ East edge:
 =====================  ===  ======  ====  ====================  =================
 port                   dir  layer   pins  y (um)                interface
 =====================  ===  ======  ====  ====================  =================
-``mv_valid``           out  Metal3  1     1757.28               vector stream
-``mv_ready``           in   Metal3  1     1760.64               vector stream
+``mv_valid``           out  Metal3  1     1755.60               vector stream
+``mv_ready``           in   Metal3  1     1747.20               vector stream
 ``mv_data[31:0]``      out  Metal3  32    1698.48 to 1754.76    vector stream
-``stat_frame_done``    out  Metal3  1     1722.84               frame status
+``stat_frame_done``    out  Metal3  1     1732.92               frame status
 ``stat_flash``         out  Metal3  1     1717.80               frame status
 ``stat_ref_hold``      out  Metal3  1     1699.32               frame status
-``stat_active``        out  Metal3  1     1765.68               frame status
+``stat_active``        out  Metal3  1     1774.92               frame status
 =====================  ===  ======  ====  ====================  =================
 
 North edge:
@@ -105,24 +105,24 @@ North edge:
 port                   dir  layer   pins  x (um)                interface
 =====================  ===  ======  ====  ====================  =================
 ``clk``                in   Metal4  1     2386.56               clocks and resets
-``rst_n``              in   Metal4  1     2255.04               clocks and resets
-``pclk``               in   Metal4  1     2194.56               clocks and resets
-``presetn``            in   Metal4  1     2232.00               clocks and resets
-``paddr[11:0]``        in   Metal4  12    1695.36 to 1811.52    APB
-``psel``               in   Metal4  1     1675.20               APB
-``penable``            in   Metal4  1     1648.32               APB
-``pwrite``             in   Metal4  1     1728.00               APB
-``pwdata[31:0]``       in   Metal4  32    1909.44 to 3538.56    APB
-``prdata[31:0]``       out  Metal4  32    151.68 to 2034.24     APB
-``pready``             out  Metal4  1     1715.52               APB
-``pslverr``            out  Metal4  1     1747.20               APB
-``irq``                out  Metal4  1     1828.80               APB
-``vdd_me_req``         out  Metal4  1     1778.88               power handshake
-``vdd_me_good``        in   Metal4  1     1551.36               power handshake
-``test_mode``          in   Metal4  1     2193.60               test
+``rst_n``              in   Metal4  1     2301.12               clocks and resets
+``pclk``               in   Metal4  1     2305.92               clocks and resets
+``presetn``            in   Metal4  1     2293.44               clocks and resets
+``paddr[11:0]``        in   Metal4  12    1936.32 to 2087.04    APB
+``psel``               in   Metal4  1     2240.64               APB
+``penable``            in   Metal4  1     2258.88               APB
+``pwrite``             in   Metal4  1     2210.88               APB
+``pwdata[31:0]``       in   Metal4  32    2031.36 to 3538.56    APB
+``prdata[31:0]``       out  Metal4  32    113.28 to 2284.80     APB
+``pready``             out  Metal4  1     2251.20               APB
+``pslverr``            out  Metal4  1     2233.92               APB
+``irq``                out  Metal4  1     2127.36               APB
+``vdd_me_req``         out  Metal4  1     1883.52               power handshake
+``vdd_me_good``        in   Metal4  1     1713.60               power handshake
+``test_mode``          in   Metal4  1     2191.68               test
 ``scan_en``            in   Metal4  1     2578.56               test
-``scan_in[9:0]``       in   Metal4  10    1414.08 to 2231.04    test
-``scan_out[9:0]``      out  Metal4  10    1496.64 to 2242.56    test
+``scan_in[9:0]``       in   Metal4  10    1405.92 to 2232.96    test
+``scan_out[9:0]``      out  Metal4  10    1501.44 to 2355.84    test
 =====================  ===  ======  ====  ====================  =================
 
 The supply pins are the TopMetal1 straps of Supplies. The abstract obstructs
@@ -181,10 +181,12 @@ gets 12.0 ns (30% of the period) against the clock of its chain, with a
 minimum of 0.0 ns, and the asynchronous inputs are bound to 40 ns. The driving
 cell and load are those of mode ``func``.
 
-The top's sign-off met every port path of run 032 in both modes and at every
-corner. Its worst output paths had +0.545 ns of setup (``scan_out[1]``, slow
-corner) and +0.124 ns of hold (``mv_data[26]``, fast corner), and no path
-from an input had less than +1.567 ns of setup.
+The top's sign-off met every port path of run 036 in both modes and at every
+corner. Its worst output paths had +1.235 ns of setup (``scan_out[2]``, slow
+corner) and +0.145 ns of hold (``prdata[4]``, fast corner). Its worst input
+paths had +1.715 ns of setup (``scan_in[5]``, slow corner) and +0.084 ns of
+hold (``tile_data[22]``, fast corner). The same figures come from the hand-off
+views and SDC of run 036 in ``sta``.
 
 Clock insertion
 ---------------
@@ -192,31 +194,31 @@ Clock insertion
 The chip balances its clock tree to the arrival of the block's registers.
 Flat timing of both levels (``make flat-timing``) measures it from the block's
 clock pins. Each figure is the mean arrival, with the earliest and the latest
-register in brackets, over the top's 434 registers on ``clk`` and 216 on
-``pclk`` and the partition's 10,536 registers (run 032).
+register in brackets, over the top's 463 registers on ``clk`` and 216 on
+``pclk`` and the partition's 11,005 registers (run 036, on the hand-off SDC).
 
 ======  ========================  ========================  ========================
 corner  ``clk``, top              ``clk``, ``me_core``      ``pclk``, top
 ======  ========================  ========================  ========================
-slow    3.488 (3.351 to 3.593)    3.414 (3.206 to 3.879)    0.832 (0.802 to 0.903)
-typ     2.224 (2.135 to 2.298)    2.215 (2.079 to 2.564)    0.529 (0.508 to 0.573)
-fast    1.547 (1.474 to 1.605)    1.535 (1.435 to 1.816)    0.355 (0.342 to 0.378)
+slow    3.544 (3.338 to 3.635)    3.470 (3.244 to 4.238)    0.835 (0.806 to 0.895)
+typ     2.261 (2.132 to 2.315)    2.253 (2.110 to 2.854)    0.532 (0.510 to 0.571)
+fast    1.571 (1.480 to 1.609)    1.561 (1.462 to 2.052)    0.357 (0.341 to 0.380)
 ======  ========================  ========================  ========================
 
 All figures are in ns. The port budgets of Port timing count from the top's
 register nearest the mean arrival that the top's sign-off measures, which
-times the partition through its views (run 032):
+times the partition through its views (run 036):
 
 ======  ========  =========
 corner  ``clk``   ``pclk``
 ======  ========  =========
-slow    3.551 ns  0.835 ns
-typ     2.259 ns  0.531 ns
-fast    1.565 ns  0.356 ns
+slow    3.538 ns  0.825 ns
+typ     2.260 ns  0.526 ns
+fast    1.572 ns  0.356 ns
 ======  ========  =========
 
-At the slow corner every port register lies within 0.120 ns of that mean on
-``clk`` and within 0.026 ns on ``pclk`` (run 032).
+At the slow corner every port register lies within 0.084 ns of that mean on
+``clk`` and within 0.028 ns on ``pclk`` (run 036).
 
 ``me_core``'s clock tree gives its registers the mean arrivals below from its ``clk``
 pin. The view's figure is measured in the session that writes each timing view from the
@@ -224,21 +226,23 @@ routed and extracted partition, is written into the clock pin's clock tree path 
 that view, and is written beside it as ``me_core_<corner>.mean``. Flat timing of both
 levels (``make flat-timing``) measures it again behind the top's tree, where the clock
 enters the partition between its earliest and latest pin arrival. All figures are from
-run 032.
+run 036.
 
 ========  ==============  ======================  ==================================
 corner    mean (view)     mean (flat timing)      spread of arrivals (flat timing)
 ========  ==============  ======================  ==================================
-slow      2.386 ns        2.430 to 2.494 ns       0.674 ns
-typ       1.551 ns        1.574 to 1.631 ns       0.485 ns
-fast      1.087 ns        1.096 to 1.146 ns       0.381 ns
+slow      2.429 ns        2.465 to 2.523 ns       0.994 ns
+typ       1.582 ns        1.598 to 1.650 ns       0.744 ns
+fast      1.109 ns        1.114 to 1.159 ns       0.591 ns
 ========  ==============  ======================  ==================================
 
-In the view's skew report the latest arrival is at a register of
-``u_intake/u_ref_encoder``. The top's
-interface registers are balanced to the mean of the slow view. In flat timing at the
-slow corner the top's registers that capture from the partition
-are clocked 0.040 ns after the partition's registers that launch to them.
+In the view's skew report the latest arrival is at a read-data register of ``u_mv1``.
+The spread includes the clock delays that the ECO gave to four registers of
+``u_search/u_candidates``. The top's interface registers are balanced to the mean of
+the slow view. In flat timing at the slow corner the top's registers that capture from
+the partition are clocked 0.114 ns after the partition's registers that launch to them,
+and the partition's registers that capture from the top 0.048 ns before the top's
+registers that launch to them (mean arrivals).
 
 The partition's SRAMs are clocked ahead of its registers by design, since their read
 paths bind.
@@ -251,7 +255,7 @@ external load switch) and VSS, one net in metal across both levels. All three
 are brought out as vertical TopMetal1 straps, 3.0 um wide at a pitch of
 50.4 um, which are the block's supply pins. VDD_ME and VDD straps stand at the
 same x positions, VDD_ME over ``me_core`` and VDD over the always-on strip. In
-run 032's abstract they are:
+run 036's abstract they are:
 
 =======  ======  =======================  ======================
 net      straps  x of centres (um)        y extent (um)
@@ -297,28 +301,25 @@ strap  net     y (um)     crossings  x of crossings (um)
 
 The top's analysis is thus fed at 414 crossings on VDD_ME, 420 on VSS and 276
 on VDD, and the partition's own analysis at the same VDD_ME and VSS crossings
-within its outline, 414 on each net (run 032). ``make power-sources`` derives
+within its outline, 414 on each net (run 036). ``make power-sources`` derives
 both sets from the routed DEFs. The analysis is static, at the power of the
 bench's workload at the typical corner, with the crossings as ideal sources. The
 power comes from the workload's steady state, full-rate traffic of textured frames
 from the first block of its first frame to the first block of its last:
 
-============  ======  ============  ==================  =========  ===================================
-level         net     power         worst drop          limit      run
-============  ======  ============  ==================  =========  ===================================
-me_core       VDD_ME  133.3 mW      0.059% (0.710 mV)   1.2%       036, steady workload
-me_core       VSS     133.3 mW      0.072% (0.866 mV)   1.2%       036, steady workload
-unadilla_me   VDD     7.02 mW       0.071% (0.854 mV)   0.4%       036, steady workload
-unadilla_me   VDD_ME  119.2 mW      0.021% (0.256 mV)   0.4%       032, earlier workload
-unadilla_me   VSS     125.6 mW      0.088% (1.06 mV)    0.4%       032, earlier workload
-============  ======  ============  ==================  =========  ===================================
+============  ======  ============  ==================  =========
+level         net     power         worst drop          limit
+============  ======  ============  ==================  =========
+me_core       VDD_ME  133.3 mW      0.059% (0.710 mV)   1.2%
+me_core       VSS     133.3 mW      0.072% (0.866 mV)   1.2%
+unadilla_me   VDD_ME  133.3 mW      0.024% (0.287 mV)   0.4%
+unadilla_me   VSS     140.4 mW      0.096% (1.16 mV)    0.4%
+unadilla_me   VDD     7.02 mW       0.071% (0.854 mV)   0.4%
+============  ======  ============  ==================  =========
 
-Run 036 took the partition's figures and the top's VDD from the steady workload. The
-top's VDD_ME and VSS carry the partition's current, which the top's analysis takes from
-the partition's whole sign-off run; that run had not finished, so those two rows are
-still run 032's, whose workload was three frames of 8x3 blocks with a flat patch,
-averaged over the whole run with its reset and wake-up, at a lower power than the
-steady state. The limits share 1.6% of the supply between
+These are the figures of run 036's sign-off. The top counts the partition with the
+power of the partition's own run, drawn at its instance. Across the levels the drops
+add to 0.083% on VDD_ME and 0.169% on VSS. The limits share 1.6% of the supply between
 the levels, which is 2% at 1.25 times the workload's power (Unadilla-ME
 specification, Budgets).
 
@@ -511,41 +512,26 @@ The partition reset clears the BIST bits, so they read 0 after a power cycle.
 
 Neither the interface specification nor the bench gives the run time as an
 exact count. In the bench's ``bist`` run ``STATUS`` showed BIST busy for 7,162
-``clk`` cycles (run 032), about 60 us at 120 MHz, measured between ``STATUS``
+``clk`` cycles (run 036), about 60 us at 120 MHz, measured between ``STATUS``
 reads through the status crossing.
 
 Open and estimated figures
 --------------------------
 
-The figures above are those of run 032 and are replaced by those of the next
-run that completes both levels. These rest on models or assumptions, or are
-open:
+These figures rest on models or assumptions, or are open:
 
 ===================  ==============================================================================
 item                 state and reason
 ===================  ==============================================================================
-views and RTL        Run 032 was built before the change to the BIST's expected word (one copy for
-                     each SRAM) that followed it, so its views and netlists differ from the present
-                     RTL in ``me_bist``. The next completed run brings them together.
-antenna              A stricter count of the kit's antenna deck, which gives no credit to a diode
-                     joined only through a higher metal, reads 236.0 on the net of BIST address bit 7
-                     into ``u_ref_full1`` in run 032, against 220. The flow now places a diode beside
-                     every SRAM input that hides a ratio over 20 inside the macro. On run 032's
-                     partition so repaired the count passes at 200.5, and on run 035's top GDS at
-                     201.7. The sign-off's own antenna check passes either way.
+antenna              The kit's antenna deck gives a net the credit of a diode joined only through a
+                     higher metal. A stricter count of the deck, which gives no such credit, reads
+                     201.8 on run 036's top GDS, against 220, with a diode placed beside every SRAM
+                     input that hides a ratio over 20 inside the macro. The sign-off's own antenna
+                     check passes on both levels.
 top's timing         The top's sign-off times ``me_core`` through its Liberty views. Flat timing of
                      both levels with their extracted parasitics met every mode and corner, with
-                     +0.064 ns of setup and +0.025 ns of hold (run 032), but it is the project's own
-                     check and not part of the sign-off.
-clock tree arc       Run 032's top view gives ``clk`` a clock tree path of 1.047 ns at the slow corner,
-                     the arrival at ``u_core/clk`` without the partition's own insertion, and the
-                     board's driving cell counted into every arc. The flow now writes the whole
-                     insertion into the arcs and leaves the driving cell out, and ``make handoff``
-                     checks that each view's arcs hold the registers' mean arrival, which run 032's
-                     top views fail. The views of the next completed run carry the corrected arcs.
-                     The flat timing figures of Clock insertion for the top's ``clk`` were taken on
-                     an earlier top netlist than the one that run 032 signed off. On run 032's own
-                     files the same script reads 3.551 ns at the slow corner.
+                     +0.084 ns of setup and +0.080 ns of hold (run 036, hand-off SDC), but it is the
+                     project's own check and not part of the sign-off.
 power                The power of Supplies is given at the typical corner only, from the activity of
                      the bench's workload run over its steady state, without cell delays, so glitch
                      power is left out.
@@ -557,10 +543,11 @@ load switch          No rise or fall time is required of the load switch. The be
                      power-cycle simulation model it with 40 ``clk`` cycles to rise and 30 to fall,
                      and a slow ramp or a partial supply is not modelled (Four-state and power
                      checks, What the checks do not cover).
-power fault          No simulation plays a power fault. The coverage of run 032 leaves the
+power fault          No simulation plays a power fault. The coverage of run 036 leaves the
                      sequencer's lines that set the power fault bit uncovered.
 scan capture         Only shift is constrained and simulated. No mode times capture (``test_mode``
                      high, ``scan_en`` low), and no test patterns or fault coverage exist.
-BIST                 The run time is only the bench's observation above, and no run plays a failing
-                     SRAM.
+BIST                 The run time is only the bench's observation above. A failing SRAM is played
+                     only on the routed netlists, with one bit of ``u_ref_full1`` held at 0
+                     (``make bench-bist-netlist-negative``).
 ===================  ==============================================================================

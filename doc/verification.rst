@@ -135,9 +135,9 @@ command's gate-level runs. The kit's flops have no clock-to-output delay, so in 
 delay the top's flops, about thirty clock buffers after the partition's, captured the
 partition's new values in the same edge. The netlist runs therefore give every flop
 output 100 ps, and from run 024 on the power cycle passes on the routed netlists
-(run 032 last). The power-cycle run takes about 20 s on the RTL and 446 s on the
-netlists (run 032), where Icarus evaluates the partition's 70,000 cells at some 20
-cycles a second while the search runs.
+(run 036 last). The power-cycle run takes about 20 s on the RTL and 238 s on the
+netlists (run 036), where Icarus evaluates the partition's 90,697 cells while the
+search runs.
 
 Kit models
 ----------

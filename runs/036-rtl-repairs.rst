@@ -289,13 +289,15 @@ failed on each of its three bad inputs, as it must.
 The project's own scripts
 -------------------------
 
-On run 036's routed levels (the top's netlist and parasitics from the stopped run of its
-sign-off, which wrote them):
+The steps of ``make signoff-own`` ran again on run 036's routed levels after both whole
+sign-off runs, the hand-off and flat timing above first, and each passed, with each
+negative failing as it must (the same results as a first pass on the netlists of the
+stopped runs, where the power cycle took 215 s and the BIST runs 2,096 s):
 
 ==========================================  ==========================================================================================
 script                                      result
 ==========================================  ==========================================================================================
-``make flat-timing FLAT_CONSTRAINTS=flow``  PASS in every mode and corner: setup +0.084 ns (func, slow), hold +0.074 ns (fast)
+``make flat-timing``                        PASS in every mode and corner on both SDC sets (Hand-off and flat timing)
 ``make flat-timing-negative``               missing and cut parasitics and a 2 ns period fail
 ``make utilization``                        PASS, 53.5% over both levels, with every floorplan and scan target
 ``make flow-check-negative``                a turned SRAM fails
@@ -303,10 +305,10 @@ script                                      result
 ``make scan-shift-negative``                two swapped scan inputs fail
 ``make four-state SIM_DESIGN=netlist``      PASS, 0 of 697 always-on state bits unknown after the resets
 ``make four-state-negative``                the cut ``vdd_me_req`` buffer fails
-``make power-cycle SIM_DESIGN=netlist``     PASS, 5 frames and 30 vectors checked after wake-up, 215 s
+``make power-cycle SIM_DESIGN=netlist``     PASS, 5 frames and 30 vectors checked after wake-up, 238 s
 ``make antenna-strict``                     PASS, highest cumulative ratio 201.8 against 220
 ``make antenna-strict-negative``            the long wire fails and the short one passes
-``make bench-bist-netlist``                 PASS, 7 BIST runs read pass and no flag, every word of all 13 SRAMs written and read at their BIST ports, 2,096 s
+``make bench-bist-netlist``                 PASS, 7 BIST runs read pass and no flag, every word of all 13 SRAMs written and read at their BIST ports, 2,183 s
 ``make bench-bist-netlist-negative``        bit 17 of word 300 of ``u_ref_full1`` held at 0 reads ``BIST_FAIL`` 0002 alone
 ==========================================  ==========================================================================================
 
