@@ -366,10 +366,10 @@ step  event                                                           ``STATUS``
 2     the next frame goes to the edge stage, while the core            bit 6 clear
       finishes its frame and sends the vectors and the strobe
       that it owes
-3     once the core holds no frame and owes no vector and no strobe,  power state 0 (OFF),
-      the partition clock stops and the clamps close, the partition    ``IRQ_STATUS`` bit 3
-      reset follows, and the sequencer enters OFF and lowers
-      ``vdd_me_req``
+3     once the core holds no frame, owes no vector and no strobe,     power state 0 (OFF),
+      and runs no BIST, the partition clock stops and the clamps       ``IRQ_STATUS`` bit 3
+      close, the partition reset follows, and the sequencer enters
+      OFF and lowers ``vdd_me_req``
 4     the load switch lowers ``vdd_me_good`` and removes VDD_ME       bit 2 clear
 ====  ==============================================================  ===========================
 

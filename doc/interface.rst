@@ -171,8 +171,10 @@ every frame started on either stream has had all its words taken, by the core
 or the edge stage, and the core owes no vector and no strobe. It is ignored
 otherwise. While BIST runs, the core takes no stream word. BIST overwrites
 every macro, so the next frame starts without a temporal candidate. A
-power-down does not wait for BIST. A BIST cut by it sets neither done, pass
-nor ``IRQ_STATUS`` bit 2.
+power-down waits in SLEEP until BIST has ended. The end sets ``IRQ_STATUS``
+bit 2, and the partition reset that follows clears done, pass and
+``BIST_FAIL``. A power fault or ``rst_n`` cuts BIST, which then sets neither
+done, pass nor ``IRQ_STATUS`` bit 2.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -215,9 +217,9 @@ synchronized ``vdd_me_good`` has been seen low since OFF was entered, so a
 quick off and on request never wakes the core on the old level of
 ``vdd_me_good``. It leaves WAKE for ON 16 cycles after the clock starts, and
 ON for SLEEP when ``power_request`` is cleared. SLEEP ends in OFF once the
-core holds no frame and owes no vector and no strobe. If ``vdd_me_good`` falls
-in WAKE after it was seen high, in ON or in SLEEP, the sequencer goes straight
-to OFF and sets the power fault bit. The vectors that the core owed are then
+core holds no frame, owes no vector and no strobe, and runs no BIST. If
+``vdd_me_good`` falls in WAKE after it was seen high, in ON or in SLEEP, the
+sequencer goes straight to OFF and sets the power fault bit. The vectors that the core owed are then
 lost. The rest of the core's frame is taken and dropped without vectors, and
 it gets no ``stat_frame_done``. The controller goes on with the next frame.
 
